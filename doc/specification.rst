@@ -334,13 +334,15 @@ and no held access is replayed. Held address and data have no reset.
    Every core register takes its reset value. A running pass and any waiting
    reports are dropped, ``report_valid`` and ``irq`` are low, and the sample
    counter restarts at zero. SRAM contents are kept but no longer trusted.
-   The APB side sees the core in reset within one ``apb_pclk`` edge of the
-   assertion, and an access then ends at once with ``apb_pslverr``. This
-   holds until the release has passed both synchronizers.
+   The APB side receives ``core_rst_n`` through its own reset synchronizer,
+   so it sees the core in reset as soon as the pin falls, and an access then
+   ends at once with ``apb_pslverr``. This holds until the release has passed
+   both synchronizers.
 
 ``apb_presetn`` alone
-   The APB side returns to idle and ``apb_pready`` is high. An access that
-   the core had already taken completes there, and its answer is dropped.
+   The APB side returns to idle. While ``apb_presetn`` is low an access
+   ends at once with ``apb_pslverr``, so none is accepted. An access that the
+   core had already taken completes there, and its answer is dropped.
    Core registers, a running pass and the report port are not affected.
 
 Both together

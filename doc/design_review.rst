@@ -1,0 +1,202 @@
+Design review
+=============
+
+The plan of ``acq``, which is the specification with its floorplan and
+clocking, was reviewed against the requirements before design work began.
+Concrete cases were worked through it step by step and its budgets were
+recomputed. Only faults that could be shown with a failing case were kept,
+and each was fixed in the plan. Rows DR-1 to DR-13 come from that review,
+and rows R2-1 to R2-4 from a second reading of the plan. Any later change of the architecture is reviewed in the same way,
+and its findings are added to the table with the run that covers them.
+
+Cases that hold
+---------------
+
+The following cases were worked through the plan and needed no change:
+
+* both resets asserted together
+* the FFT hazards between stages, with natural-order output and six cycles
+  of drain
+* the bank mapping, with parity taken as the XOR of all nine position bits
+* the grid read-modify-write on port 0 alone
+* the ECO route from the south edge through the 40 um strip east of the
+  keep-out, within its 6.9 ns input budget
+* the half-period SRAM read, with about 4.6 ns left after skew
+* the logic depth of one stage, about 11 ns at the slow corner
+* the static IR drop, about 5 mV on met5 straps fed at both ends at a 27 um
+  pitch, where 36 mV is allowed
+* the schedule, with 45,304 cycles a hypothesis and 261,216 cycles for a
+  pass of four hypotheses and its capture
+
+The peak search of R2-4 adds about 16,400 cycles to such a pass, which still
+fits well inside the 750,000 cycles of the NPSS period.
+
+Findings
+--------
+
+Bench runs are named by their ``test`` argument, and the cases of
+``test=case`` by their ``case`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 33 20
+
+   * - Row
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Four hypotheses share one start frequency. The chirp inside the
+       window (0.64 Hz at 600 Hz/s) is far below a 937.5 Hz bin, so every
+       grid receives the same energies and none follows its rate across
+       passes.
+     - high
+     - Each hypothesis has its own ``FREQ``, ``RATE`` and ``ROT``. Firmware
+       steps each frequency by its rate times the pass interval.
+     - ``test=case``, ``case=hypotheses``
+   * - DR-2
+     - Capture starts at the first valid sample after the start has crossed
+       the APB handshake. Windows then slip by 1 to 3 samples between
+       passes, and a slip of one sample costs 1.8 dB of accumulated peak.
+     - medium
+     - A free-running 32-bit sample counter and ``WINDOW_START`` in
+       samples. Capture starts at the sample whose count equals it.
+     - ``test=window``
+   * - DR-3
+     - One peak with half-bin and half-sample residuals fills all eight
+       reports with its own neighbours and hides a second peak 6 dB down.
+     - medium
+     - Only distinct peaks are reported. No two reports lie within one
+       offset and one lag of each other, whatever their hypotheses (rule of
+       R2-4).
+     - ``test=case``, ``case=peaks_straddle``
+   * - DR-4
+     - The spectrum copy writes its last word on port 0 in cycle 513, while
+       offset 0 reads port 0 from cycle 512.
+     - low
+     - Two cycles of drain after the copy (514 cycles). A hypothesis takes
+       45,304 cycles.
+     - ``test=workload``
+   * - DR-5
+     - A reset of one domain alone leaves the APB toggle handshake half
+       way. After a core reset alone a held pass start is replayed, and an
+       access during a core reset has no effect or hangs the bus.
+     - high
+     - Either reset clears both ends of the bridge, in the form given in
+       R2-2. An access during a core reset ends at once with
+       ``apb_pslverr``.
+     - ``test=core_reset``, ``test=apb_reset``, ``test=resets``
+   * - DR-6
+     - ``report_ready`` is held low past the next pass start. The tracker
+       is cleared while a report is shown, ``report_data`` changes under
+       ``report_valid`` and peaks are lost.
+     - medium
+     - ``START`` while reports of the last pass wait is refused with
+       ``apb_pslverr`` and cause ``REPORTS_PENDING``.
+     - ``test=backpressure``
+   * - DR-7
+     - A peak of 20,000 a pass saturates its 16-bit grid entry after four
+       passes and a neighbour 4 dB down after nine. The tracker then ranks
+       the tied entries in scan order.
+     - medium
+     - ``ENERGY_SHIFT`` gives headroom. A saturated sum holds at 65,535 and
+       sets the grid's flag in ``GRID_SAT`` and in the report.
+     - ``test=case``, ``case=saturation``
+   * - DR-8
+     - After scan stitching ``scan_out`` is driven by functional flops in
+       ``func`` and has no output budget, which leaves an unconstrained
+       endpoint.
+     - low
+     - In ``func`` ``scan_out`` has the 5.3 ns output budget of the core
+       ports.
+     - sign-off timing in ``func``
+   * - DR-9
+     - The middle row (two 512x32, two 256x32 and three 40 um gaps) needs a
+       core 2,446 um wide. With 430,000 um2 of cells at 46% only 2.1 um is
+       left for both row ends, where capture's west pins and grid3's east
+       pins need routes.
+     - high
+     - The floor is stated as about 435,000 um2 of cells. Below it the
+       floorplan is redesigned and the outline is kept.
+     - synthesis (cell area), floorplan (``scripts/check_floorplan.tcl``)
+   * - DR-10
+     - Rows flush with the die put the unused port 1 pins (``clk1``,
+       ``addr1[1:0]``) of the north and south rows and the port 0 pins of
+       a west-flush 512x32 on the die edge, where no wire can reach them.
+     - medium
+     - The core is the die less 10 um on every side, and the rows are
+       flush with the core.
+     - global route, detailed route
+   * - DR-11
+     - A halo subtraction that is not clipped counts 86,800 um2 of halo
+       outside the outline, so the placed design reads 42.6% where the plan
+       claims 46%.
+     - medium
+     - Halos are clipped to the core, in the definition of utilization and
+       in the script.
+     - floorplan (``scripts/check_floorplan.tcl``) at placement
+   * - DR-12
+     - Gaps of 50 um between SRAMs with 20 um halos leave rows 10 um wide
+       that get no tap, and a cell placed there breaks the tap rule.
+     - low
+     - Gaps narrower than 54 um are wholly covered by the halos. The middle
+       row has 40 um gaps.
+     - placement (tap rule of ``signoff run --early``)
+   * - DR-13
+     - The port 1 address bits 7:1 of each bank sit on its east and south
+       edges, so they also cross the middle row through the gaps.
+     - low
+     - Listed among the signals that cross the gaps, as register to
+       register paths.
+     - global route (congestion in the gaps)
+   * - R2-1
+     - Capture starts only when the 32-bit sample count equals the window
+       start. A pass started with the window start already behind the count
+       waits about 2^32 samples (8,948 s at 480 ksps) with the engine busy.
+     - medium
+     - ``SAMPLE_COUNT`` is readable. ``START`` is refused at once with
+       ``apb_pslverr`` and cause ``LATE_WINDOW`` when
+       ``WINDOW_START - SAMPLE_COUNT``, as a signed 32-bit number, is
+       negative.
+     - ``test=window``
+   * - R2-2
+     - A reset of one domain alone clears bridge flops asynchronously while
+       the logic that they feed still runs in the other domain. Part of its
+       flops can then take a strobe as high and part as low.
+     - high
+     - Each domain receives the other domain's reset through a two-flop
+       synchronizer, used as a synchronous clear of its own end of the
+       bridge only. Toggles that leave the bridge lag that clear by one
+       stage, and held address and data have no reset. The minimum reset
+       length includes these stages.
+     - ``test=apb_reset``, ``test=core_reset``, ``test=resets``
+   * - R2-3
+     - An interrupt raised only after the eight reports are taken deadlocks
+       a DSP that waits for the interrupt before it takes a report.
+     - medium
+     - ``irq`` (``REPORTS``) is raised when report 0 becomes valid,
+       whatever ``report_ready`` does. ``ACCEPTED`` is set when report 7
+       is taken.
+     - ``test=backpressure``
+   * - R2-4
+     - The one-pass replacement rule for distinct peaks can miss the eight
+       largest. Six distant peaks lie above 200. A = 100 (offset 3, lag 10)
+       and B = 90 (offset 3, lag 12) fill the list, and Z = 80 (offset 3,
+       lag 40) is dropped. C = 110 (offset 4, lag 11) then lies within one
+       offset and one lag of both A and B. The correct result is the six,
+       C and Z.
+     - medium
+     - After the last hypothesis the tracker scans the grids of the pass
+       eight times. Each scan takes the largest entry that is not within
+       one offset and one lag of a peak already taken, and of equal entries
+       the first in scan order.
+     - ``test=case``, ``case=peak_rule``
+
+Open rows
+---------
+
+Rows DR-10 and DR-13 are covered by global and detailed routing, the next
+milestone of the flow, and DR-8 by sign-off timing on the routed database.
+These runs have not been made yet, so the three rows are still open until
+the run table in ``runs/`` records them.

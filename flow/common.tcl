@@ -1,0 +1,51 @@
+set_thread_count 8
+
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set build_dir build/acq
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir $::env(BUILD_DIR)
+}
+set view_dir $build_dir/views
+set report_dir $build_dir/reports
+set sdc_file constraints/acq_func.sdc
+if {[info exists ::env(SDC_FILE)]} {
+  set sdc_file $::env(SDC_FILE)
+}
+file mkdir $report_dir
+
+set sram_lefs [glob -nocomplain $view_dir/sky130_sram_*.lef]
+set sram_libs [glob -nocomplain $view_dir/sky130_sram_*.lib]
+if {[llength $sram_lefs] != 2 || [llength $sram_libs] != 2} {
+  error "expected the LEF and Liberty views of both SRAMs in $view_dir"
+}
+
+# corners
+define_corners slow fast
+read_liberty -corner slow $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner fast $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+foreach lib $sram_libs {
+  read_liberty -corner slow $lib
+  read_liberty -corner fast $lib
+}
+
+# A stage starts from the synthesized netlist or from the previous stage's
+# database, which carries the technology and the cell abstracts with it.
+proc load_design {input} {
+  global platform_dir sram_lefs sdc_file
+  if {[file extension $input] eq ".odb"} {
+    read_db $input
+  } else {
+    read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+    read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+    foreach lef $sram_lefs {
+      read_lef $lef
+    }
+    read_verilog $input
+    link_design acq
+  }
+  read_sdc $sdc_file
+
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal met1-met4 -clock met3-met4
+}
