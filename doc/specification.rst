@@ -184,8 +184,10 @@ For each::
    word  = o * 32 + (t >> 1)          of grid h
    field = bits 15:0 for even t, bits 31:16 for odd t
    sum   = field + e16
-   field = min(sum, 65535)            and the hypothesis's saturation flag
-                                       is set when sum > 65535
+   field = min(sum, 65535)
+
+The saturation flag of grid h is set when ``e > 65535`` or ``sum > 65535``,
+so every clipped value is flagged.
 
 A grid therefore holds 16 offsets by 64 lags of 16-bit energies, and
 accumulates over passes until firmware writes it. The saturation flag of a
@@ -217,7 +219,8 @@ Bits     Field      Value
 30:29    hyp        ``h``
 31       saturated  saturation flag of grid ``h`` when the search ends
 34:32    rank       ``i``
-47:35    pass       ``PASS_COUNT`` of this pass, modulo 8192
+47:35    pass       passes started before this one since core reset,
+                    modulo 8192 (0 for the first)
 =======  =========  ===============================================
 
 Schedule

@@ -33,10 +33,6 @@ def bitrev9(n):
     return result
 
 
-def parity(n):
-    return bin(n).count("1") & 1
-
-
 def sample_parts(sample):
     return signed(sample >> 12, 12), signed(sample, 12)
 
@@ -72,6 +68,7 @@ class AcqModel:
         self.replica_b = [0] * POINTS
         self.grids = [[0] * POINTS for _ in range(GRIDS)]
         self.grid_sat = [False] * GRIDS
+        self.capture = [0] * POINTS
         self.pass_count = 0
 
     # word formats
@@ -89,14 +86,14 @@ class AcqModel:
 
     # de-chirp load
 
-    def dechirp(self, samples, freq, rate):
+    def dechirp(self, capture, freq, rate):
         re = [0] * POINTS
         im = [0] * POINTS
         limit = 1 << (self.width - 1)
         phase = 0
         step = freq & 0xFFFFFFFF
         for n in range(POINTS):
-            i, q = sample_parts(samples[n])
+            i, q = signed(capture[n] >> 16, 16), signed(capture[n], 16)
             p = (phase >> 22) & 1023
             c, s = self.cos[p], self.sin[p]
             y_re = (i * c + q * s) >> 12
@@ -137,8 +134,8 @@ class AcqModel:
                 re[b] = self.saturate((a_re - t_re) >> 1)
                 im[b] = self.saturate((a_im - t_im) >> 1)
 
-    def forward(self, samples, freq, rate):
-        re, im = self.dechirp(samples, freq, rate)
+    def forward(self, capture, freq, rate):
+        re, im = self.dechirp(capture, freq, rate)
         self.stages(re, im, 1, False)
         return re, im
 
@@ -189,7 +186,7 @@ class AcqModel:
             word = offset * 32 + (t >> 1)
             position = 16 * (t & 1)
             total = ((grid[word] >> position) & 0xFFFF) + e16
-            if total > FIELD_MAX:
+            if e > FIELD_MAX or total > FIELD_MAX:
                 self.grid_sat[h] = True
                 total = FIELD_MAX
             grid[word] = (grid[word] & ~(0xFFFF << position) & 0xFFFFFFFF) | (total << position)
@@ -227,8 +224,9 @@ class AcqModel:
         offset_step = setup["OFFSET_STEP"] & 0x1FF
         lag_base = setup["LAG_BASE"] & 0x1FE
         energy_shift = setup["ENERGY_SHIFT"] & 0x1F
+        self.capture = [capture_word(s) for s in samples]
         for h in range(hyp_last + 1):
-            spectrum = self.forward(samples, setup[f"FREQ{h}"], setup[f"RATE{h}"])
+            spectrum = self.forward(self.capture, setup[f"FREQ{h}"], setup[f"RATE{h}"])
             for o in range(OFFSETS):
                 p = self.product(spectrum, o, offset_step, setup[f"ROT{h}"])
                 q = self.inverse(*p)
@@ -325,9 +323,9 @@ def check_transforms(width=16, trials=3):
     for _ in range(trials):
         i = rng.randint(-1500, 1500, POINTS)
         q = rng.randint(-1500, 1500, POINTS)
-        samples = [((int(a) & 0xFFF) << 12) | (int(b) & 0xFFF) for a, b in zip(i, q)]
-        re, im = model.forward(samples, 0, 0)
-        y_re, y_im = model.dechirp(samples, 0, 0)
+        capture = [((int(a) & 0xFFFF) << 16) | (int(b) & 0xFFFF) for a, b in zip(i, q)]
+        re, im = model.forward(capture, 0, 0)
+        y_re, y_im = model.dechirp(capture, 0, 0)
         y = np.zeros(POINTS, complex)
         for n in range(POINTS):
             y[n] = y_re[bitrev9(n)] + 1j * y_im[bitrev9(n)]
@@ -337,6 +335,15 @@ def check_transforms(width=16, trials=3):
         p_re = [int(v) for v in rng.randint(-span, span, POINTS)]
         p_im = [int(v) for v in rng.randint(-span, span, POINTS)]
         out_re, out_im = model.inverse(p_re, p_im)
+
+        # the fused first stage is stage 1 of the butterfly on bit-reversed input
+        plain_re = [0] * POINTS
+        plain_im = [0] * POINTS
+        for k in range(POINTS):
+            plain_re[bitrev9(k)] = p_re[k]
+            plain_im[bitrev9(k)] = p_im[k]
+        model.stages(plain_re, plain_im, 1, True)
+        assert (plain_re, plain_im) == (out_re, out_im)
         ideal = np.fft.ifft(np.array(p_re) + 1j * np.array(p_im))
         worst_inverse = max(worst_inverse, np.max(np.abs(np.array(out_re) + 1j * np.array(out_im) - ideal)))
     return worst_forward, worst_inverse
