@@ -130,8 +130,12 @@ The start check uses the sample count of the core cycle in which the write
 is taken: the start is accepted when ``WINDOW_START - SAMPLE_COUNT``, as a
 signed 32-bit number, is zero or more, so the first window sample has not
 arrived yet. ``BUSY`` is checked before ``REPORTS_PENDING``, and that before
-``LATE_WINDOW``. Writes to read-only registers are ignored without an error.
+``LATE_WINDOW``. An unmapped address gives ``BAD_ADDRESS`` even while
+``BUSY``. Any access to an SRAM window while ``BUSY`` gives ``BUSY``, a write
+to the capture window included. Writes to read-only registers are ignored
+without an error while no pass runs, and give ``BUSY`` while one does.
 
-While the core domain is in reset, or has not yet seen its release through
-the synchronizers, every access ends at once with ``apb_pslverr`` and
-``ERROR`` is not written.
+While either domain is in reset, or has not yet seen the release of either
+reset through its synchronizers, every access ends at once with
+``apb_pslverr``, has no effect and does not write ``ERROR``. An access in the
+first one or two cycles after a reset is released is refused in this way.

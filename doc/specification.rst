@@ -18,6 +18,8 @@ and clocking are derived in :doc:`floorplan`.
 .. toctree::
 
    interface
+   engine
+   host
    floorplan
    integration
    design_review

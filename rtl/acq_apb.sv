@@ -5,7 +5,9 @@ module acq_apb (
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0] apb_paddr,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0] apb_pwdata,
   output logic [31:0] apb_prdata,
   output logic        apb_pready,
@@ -25,7 +27,7 @@ module acq_apb (
 
   logic        core_ready;
   logic        ack_sync;
-  logic        setup;
+  logic        start;
   logic        pending;
   logic        req_toggle;
   logic        held_write;
@@ -79,25 +81,26 @@ module acq_apb (
     .q     (req_sync)
   );
 
-  // apb end
-  assign setup = apb_psel & ~apb_penable;
+  // apb end: in reset pready and pslverr are high, so an access ends at once
+  // with an error; an access phase that ends in this cycle starts nothing
+  assign start = apb_psel & ~pending & ~(apb_penable & apb_pready);
 
-  // core_ready low is a synchronous clear of this end: a waiting access and
-  // any new one end at once with an error, and the request toggle returns to 0
+  // core_ready low is a synchronous clear of this end, so a waiting access
+  // and every new one end at once with an error
   always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       pending     <= 1'b0;
       req_toggle  <= 1'b0;
       apb_pready  <= 1'b1;
-      apb_pslverr <= 1'b0;
+      apb_pslverr <= 1'b1;
       apb_prdata  <= '0;
     end else if (!core_ready) begin
       pending     <= 1'b0;
       req_toggle  <= 1'b0;
       apb_pready  <= 1'b1;
-      apb_pslverr <= setup | pending;
+      apb_pslverr <= start | pending;
       apb_prdata  <= '0;
-    end else if (setup) begin
+    end else if (start) begin
       pending     <= 1'b1;
       req_toggle  <= ~req_toggle;
       apb_pready  <= 1'b0;
@@ -108,12 +111,13 @@ module acq_apb (
       apb_pslverr <= response_error;
       apb_prdata  <= response_data;
     end else if (!pending) begin
+      apb_pready  <= 1'b1;
       apb_pslverr <= 1'b0;
     end
   end
 
   always_ff @(posedge apb_pclk) begin
-    if (core_ready && setup) begin
+    if (core_ready && start) begin
       held_write <= apb_pwrite;
       held_addr  <= apb_paddr[15:2];
       held_wdata <= apb_pwdata;

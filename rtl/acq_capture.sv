@@ -51,9 +51,9 @@ module acq_capture (
     end
   end
 
-  // The match is made three stages after the count, so that capture_arm may
+  // the match is used three stages after the count, so that capture_arm may
   // rise up to two cycles after pass_start and still catch sample
-  // WINDOW_START when the start was accepted with WINDOW_START == SAMPLE_COUNT.
+  // WINDOW_START of a start accepted with WINDOW_START == SAMPLE_COUNT
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 2; s <= 4; s++) begin

@@ -80,13 +80,14 @@ module acq_regs (
 
   logic [5:0]       index;
   logic [1:0]       group;
-  logic             is_register;
+  logic             decode_register;
+  logic             decode_hyp_register;
+  logic             execute;
   logic             is_capture;
   logic             is_replica_a;
   logic             is_replica_b;
   logic             is_grid;
   logic             is_window;
-  logic             is_hyp_register;
   logic             is_id;
   logic             is_ctrl;
   logic             is_status;
@@ -110,7 +111,6 @@ module acq_regs (
   logic             status_busy;
   logic             start_request;
   logic             late_window;
-  logic [31:0]      window_margin;
   logic [2:0]       cause;
   logic             refused;
   logic             register_write;
@@ -121,47 +121,55 @@ module acq_regs (
   logic [2:0]       read_count;
   logic [31:0]      window_rdata;
 
-  // address decode
-  assign index           = access_addr[7:2];
-  assign group           = access_addr[5:4];
-  assign is_register     = access_addr[15:8] == 8'h00;
-  assign is_capture      = access_addr[15:11] == 5'b00010;
-  assign is_replica_a    = access_addr[15:11] == 5'b00100;
-  assign is_replica_b    = access_addr[15:11] == 5'b00101;
-  assign is_grid         = access_addr[15:13] == 3'b010;
-  assign is_window       = is_capture | is_replica_a | is_replica_b | is_grid;
-  assign is_hyp_register = is_register & access_addr[6] & ~access_addr[7];
+  // address decode, registered; address and data stay held by the bridge
+  // until the access is done
+  assign index               = access_addr[7:2];
+  assign group               = access_addr[5:4];
+  assign decode_register     = access_addr[15:8] == 8'h00;
+  assign decode_hyp_register = decode_register & access_addr[6] & ~access_addr[7];
 
-  assign is_id           = is_register & (index == 6'h00);
-  assign is_ctrl         = is_register & (index == 6'h01);
-  assign is_status       = is_register & (index == 6'h02);
-  assign is_error        = is_register & (index == 6'h03);
-  assign is_irq_enable   = is_register & (index == 6'h04);
-  assign is_irq_status   = is_register & (index == 6'h05);
-  assign is_grid_sat     = is_register & (index == 6'h06);
-  assign is_hyp_last     = is_register & (index == 6'h07);
-  assign is_window_start = is_register & (index == 6'h08);
-  assign is_sample_count = is_register & (index == 6'h09);
-  assign is_offset_step  = is_register & (index == 6'h0A);
-  assign is_lag_base     = is_register & (index == 6'h0B);
-  assign is_energy_shift = is_register & (index == 6'h0C);
-  assign is_pass_count   = is_register & (index == 6'h0D);
-  assign is_hyp_cycles   = is_register & (index == 6'h0E);
-  assign is_freq         = is_hyp_register & (access_addr[3:2] == 2'd0);
-  assign is_rate         = is_hyp_register & (access_addr[3:2] == 2'd1);
-  assign is_rot          = is_hyp_register & (access_addr[3:2] == 2'd2);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      execute <= 1'b0;
+    end else begin
+      execute <= access_valid;
+    end
+  end
 
-  assign mapped = is_id | is_ctrl | is_status | is_error | is_irq_enable | is_irq_status
-                | is_grid_sat | is_hyp_last | is_window_start | is_sample_count
-                | is_offset_step | is_lag_base | is_energy_shift | is_pass_count
-                | is_hyp_cycles | is_freq | is_rate | is_rot;
-  assign exempt = is_error | is_irq_enable | is_irq_status | is_grid_sat;
+  always_ff @(posedge clk) begin
+    if (access_valid) begin
+      is_capture      <= access_addr[15:11] == 5'b00010;
+      is_replica_a    <= access_addr[15:11] == 5'b00100;
+      is_replica_b    <= access_addr[15:11] == 5'b00101;
+      is_grid         <= access_addr[15:13] == 3'b010;
+      is_window       <= access_addr[15:11] == 5'b00010 || access_addr[15:12] == 4'h2 || access_addr[15:13] == 3'b010;
+      is_id           <= decode_register & (index == 6'h00);
+      is_ctrl         <= decode_register & (index == 6'h01);
+      is_status       <= decode_register & (index == 6'h02);
+      is_error        <= decode_register & (index == 6'h03);
+      is_irq_enable   <= decode_register & (index == 6'h04);
+      is_irq_status   <= decode_register & (index == 6'h05);
+      is_grid_sat     <= decode_register & (index == 6'h06);
+      is_hyp_last     <= decode_register & (index == 6'h07);
+      is_window_start <= decode_register & (index == 6'h08);
+      is_sample_count <= decode_register & (index == 6'h09);
+      is_offset_step  <= decode_register & (index == 6'h0A);
+      is_lag_base     <= decode_register & (index == 6'h0B);
+      is_energy_shift <= decode_register & (index == 6'h0C);
+      is_pass_count   <= decode_register & (index == 6'h0D);
+      is_hyp_cycles   <= decode_register & (index == 6'h0E);
+      is_freq         <= decode_hyp_register & (access_addr[3:2] == 2'd0);
+      is_rate         <= decode_hyp_register & (access_addr[3:2] == 2'd1);
+      is_rot          <= decode_hyp_register & (access_addr[3:2] == 2'd2);
+      mapped          <= (decode_register & (index <= 6'h0E)) | (decode_hyp_register & (access_addr[3:2] != 2'd3));
+      exempt          <= decode_register & (index >= 6'h03) & (index <= 6'h06);
+    end
+  end
 
   // refusal causes, in order of precedence
   assign status_busy   = busy | pass_start;
   assign start_request = access_write & is_ctrl & access_wdata[0];
-  assign window_margin = window_start_reg - sample_count;
-  assign late_window   = window_margin[31];
+  assign late_window   = $signed(window_start_reg - sample_count) < 0;
 
   always_comb begin
     if (is_window && status_busy) begin
@@ -181,10 +189,11 @@ module acq_regs (
     end
   end
 
-  assign refused        = access_valid & (cause != CAUSE_NONE);
-  assign register_write = access_valid & access_write & ~is_window & (cause == CAUSE_NONE);
-  assign window_access  = access_valid & is_window & (cause == CAUSE_NONE);
-  assign start_accepted = register_write & start_request;
+  // register writes do not wait for the start checks, which only gate START
+  assign refused        = execute & (cause != CAUSE_NONE);
+  assign register_write = execute & access_write & ~is_window & mapped & ~(status_busy & ~exempt);
+  assign window_access  = execute & is_window & (cause == CAUSE_NONE);
+  assign start_accepted = register_write & start_request & ~reports_pending & ~late_window;
 
   // register writes
   always_ff @(posedge clk or negedge rst_n) begin
@@ -288,12 +297,11 @@ module acq_regs (
     end
   end
 
-  // settings of the current hypothesis
-  always_ff @(posedge clk) begin
-    freq <= freq_reg[hyp];
-    rate <= rate_reg[hyp];
-    rot  <= rot_reg[hyp];
-  end
+  // settings of the current hypothesis; the engine registers them where
+  // they are used
+  assign freq = freq_reg[hyp];
+  assign rate = rate_reg[hyp];
+  assign rot  = rot_reg[hyp];
 
   assign hyp_last     = hyp_last_reg;
   assign window_start = window_start_reg;
@@ -409,19 +417,19 @@ module acq_regs (
         read_busy   <= 1'b0;
         access_done <= 1'b1;
       end
-      if (access_valid && !(window_access && !access_write)) begin
+      if (execute && !(window_access && !access_write)) begin
         access_done <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (access_valid) begin
+    if (execute) begin
       access_error <= refused;
     end
-    if (access_valid && (refused || is_window)) begin
+    if (execute && (refused || is_window)) begin
       access_rdata <= '0;
-    end else if (access_valid) begin
+    end else if (execute) begin
       access_rdata <= access_write ? 32'd0 : read_value;
     end else if (read_busy && read_count == 3'd0) begin
       access_rdata <= window_rdata;
