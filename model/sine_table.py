@@ -41,14 +41,16 @@ def write_rom(path):
     lines.append("  output logic [14:0] value")
     lines.append(");")
     lines.append("")
-    lines.append(f"  localparam logic [14:0] TABLE [0:{ENTRIES - 1}] = '{{")
+    lines.append("  // entry k at bits 15k+14:15k")
+    lines.append(f"  localparam logic [{ENTRIES * 15 - 1}:0] TABLE = {{")
+    entries = list(reversed(values))
     for start in range(0, ENTRIES, 8):
-        chunk = ", ".join(f"15'd{v}" for v in values[start:start + 8])
+        chunk = ", ".join(f"15'd{v}" for v in entries[start:start + 8])
         tail = "," if start + 8 < ENTRIES else ""
         lines.append(f"    {chunk}{tail}")
     lines.append("  };")
     lines.append("")
-    lines.append("  assign value = TABLE[index];")
+    lines.append("  assign value = TABLE[15 * index +: 15];")
     lines.append("")
     lines.append("endmodule")
     with open(path, "w") as handle:
