@@ -75,6 +75,8 @@ module acq_regs (
   logic [4:0]       energy_shift_reg;
   logic [1:0]       irq_enable;
   logic [1:0]       irq_status;
+  logic [1:0]       irq_status_next;
+  logic [1:0]       irq_enable_next;
   logic [2:0]       error_cause;
   logic [12:0]      pass_count;
 
@@ -277,23 +279,31 @@ module acq_regs (
     end
   end
 
-  // interrupt: a new event wins over a clear in the same cycle
+  // interrupt: a new event wins over a clear in the same cycle; irq is
+  // registered from the next status so that it rises with the status bit
+  always_comb begin
+    irq_status_next = irq_status;
+    if (reports_shown) begin
+      irq_status_next[0] = 1'b1;
+    end else if (register_write && is_irq_status && access_wdata[0]) begin
+      irq_status_next[0] = 1'b0;
+    end
+    if (reports_accepted) begin
+      irq_status_next[1] = 1'b1;
+    end else if (register_write && is_irq_status && access_wdata[1]) begin
+      irq_status_next[1] = 1'b0;
+    end
+  end
+
+  assign irq_enable_next = (register_write && is_irq_enable) ? access_wdata[1:0] : irq_enable;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_status <= '0;
       irq        <= 1'b0;
     end else begin
-      if (reports_shown) begin
-        irq_status[0] <= 1'b1;
-      end else if (register_write && is_irq_status && access_wdata[0]) begin
-        irq_status[0] <= 1'b0;
-      end
-      if (reports_accepted) begin
-        irq_status[1] <= 1'b1;
-      end else if (register_write && is_irq_status && access_wdata[1]) begin
-        irq_status[1] <= 1'b0;
-      end
-      irq <= |(irq_status & irq_enable);
+      irq_status <= irq_status_next;
+      irq        <= |(irq_status_next & irq_enable_next);
     end
   end
 

@@ -114,7 +114,7 @@ module acq_tracker #(
   logic [47:0] select_report;
 
   // clock gate: running from track_start until report 7 is taken
-  assign clock_enable = track_start | searching | report_valid | reports_accepted;
+  assign clock_enable = track_start | searching | report_valid;
 
   acq_clock_gate u_clock_gate (
     .clk     (clk),
@@ -337,10 +337,8 @@ module acq_tracker #(
       report_rank      <= '0;
       following_rank   <= 3'd1;
       track_done       <= 1'b0;
-      reports_accepted <= 1'b0;
     end else begin
       track_done       <= search_complete;
-      reports_accepted <= report_valid & report_ready & (report_rank == 3'd7);
       if (track_start) begin
         searching <= 1'b1;
       end else if (search_complete) begin
@@ -366,6 +364,9 @@ module acq_tracker #(
   end
 
   assign reports_pending = report_valid;
+
+  // IRQ_STATUS.ACCEPTED is set at the edge that takes report 7
+  assign reports_accepted = report_valid & report_ready & (report_rank == 3'd7);
 
   // IRQ_STATUS.REPORTS is set at the edge that shows report 0
   assign reports_shown = search_complete;
