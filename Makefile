@@ -12,7 +12,7 @@ LOGS := $(BUILD)/logs
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/acq_func.sdc constraints/acq_shift.sdc
 
-.PHONY: all flow views synth floorplan pdn place check-floorplan early clean
+.PHONY: all flow views synth floorplan pdn place check-floorplan early ci clean
 all: flow
 flow: place
 
@@ -27,21 +27,20 @@ $(VIEW_FILES) &: scripts/sram_views.sh
 
 # synthesis by the flow scripts' synth stage
 ORFS_WORK := $(BUILD)/orfs
-ORFS_NETLIST := $(ORFS_WORK)/results/sky130hd/acq/base/1_2_yosys.v
+ORFS_RESULTS := $(ORFS_WORK)/results/sky130hd/acq/base
+ORFS_NETLIST := $(ORFS_RESULTS)/1_2_yosys.v
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ORFS_WORK) VIEWS=$(VIEWS) NUM_CORES=$(NUM_CORES)
 
 synth: $(BUILD)/1_synth.v
 
 $(BUILD)/1_synth.v: $(RTL) $(SDC) flow/config.mk $(VIEW_FILES)
-	rm -f $(ORFS_NETLIST)
+	rm -f $(ORFS_RESULTS)/1_*
 	$(ORFS) $(ORFS_NETLIST)
 	cp $(ORFS_NETLIST) $@
 
 # floorplan, power grid and placement
-STAGE_ENV := BUILD_DIR=$(BUILD) VIEWS_DIR=$(VIEWS) \
-  FUNC_SDC=constraints/acq_func.sdc SHIFT_SDC=constraints/acq_shift.sdc
-OPENROAD := $(STAGE_ENV) openroad -exit -no_init -threads $(THREADS)
+OPENROAD := BUILD_DIR=$(BUILD) openroad -exit -no_init -threads $(THREADS)
 STAGE_COMMON := flow/common.tcl $(SDC) $(VIEW_FILES)
 
 floorplan: $(BUILD)/2_floorplan.odb
@@ -66,6 +65,11 @@ check-floorplan: $(BUILD)/4_place.odb
 # constraints and taps before routing
 early: $(BUILD)/4_place.odb
 	signoff run signoff/acq.toml --early $< --out build/early
+
+# checks of every landing
+ci:
+	signoff run signoff/acq.toml --only lock,design,bench
+	$(MAKE) check-floorplan early
 
 clean:
 	rm -rf $(BUILD) build/early

@@ -16,6 +16,7 @@ set_timing_derate -cell_delay -early 0.95
 set_timing_derate -cell_delay -late 1.05
 set_timing_derate -net_delay -early 0.95
 set_timing_derate -net_delay -late 1.05
+# The SRAMs have only a typical view, so their own delays are derated by 10%.
 set sram_cells [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram_1kbyte_1rw1r_32x256_8}]
 set_timing_derate -cell_delay -early 0.90 $sram_cells
 set_timing_derate -cell_delay -late 1.10 $sram_cells
@@ -23,8 +24,8 @@ set_timing_derate -cell_delay -late 1.10 $sram_cells
 # scan controls
 # The flow sets ::scan_free to time scan_en and scan_mode as core inputs, so
 # that one session repairs the shift paths too.
-set scan_free [expr {[info exists ::scan_free] && $::scan_free}]
-if {!$scan_free} {
+set timed_scan_controls [expr {[info exists ::scan_free] && $::scan_free}]
+if {!$timed_scan_controls} {
   # scan shift is off in functional use
   set_case_analysis 0 [get_ports scan_en]
   # the reset synchronizers drive the reset trees in functional use
@@ -45,7 +46,7 @@ set apb_clock [at_mean_arrival apb_pclk]
 # sample and report ports, core scan chains
 set core_inputs [get_ports {sample_data[*] sample_valid report_ready
   scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-if {$scan_free} {
+if {$timed_scan_controls} {
   set core_inputs [concat $core_inputs [get_ports {scan_en scan_mode}]]
 }
 set_input_delay {*}$core_clock -max 5.3 $core_inputs
@@ -65,7 +66,8 @@ set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 
 # clock domain crossings
 # Every signal between the domains passes a two-flop synchronizer or is held
-# until the other side answers, so one core period bounds it and hold is moot.
+# until the other side answers, so 13.333 ns, one functional core period,
+# bounds it and hold is not checked.
 set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 # same bound from the apb side
 set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks core_clk]
@@ -77,7 +79,7 @@ set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 # asynchronous resets
 set resets [get_ports {core_rst_n apb_presetn}]
 # Both resets are asserted at any time and released through the reset
-# synchronizers, so only the delay to their first flops is bounded.
+# synchronizers, so they are bounded like a crossing.
 set_max_delay $crossing_delay -ignore_clock_latency -from $resets
 # no hold relation for an unclocked input
 set_false_path -hold -from $resets

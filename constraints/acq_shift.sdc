@@ -16,6 +16,7 @@ set_timing_derate -cell_delay -early 0.95
 set_timing_derate -cell_delay -late 1.05
 set_timing_derate -net_delay -early 0.95
 set_timing_derate -net_delay -late 1.05
+# The SRAMs have only a typical view, so their own delays are derated by 10%.
 set sram_cells [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram_1kbyte_1rw1r_32x256_8}]
 set_timing_derate -cell_delay -early 0.90 $sram_cells
 set_timing_derate -cell_delay -late 1.10 $sram_cells
@@ -57,7 +58,8 @@ set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 
 # clock domain crossings
 # Every signal between the domains passes a two-flop synchronizer or is held
-# until the other side answers, so one core period bounds it and hold is moot.
+# until the other side answers, so 13.333 ns, one functional core period,
+# bounds it and hold is not checked.
 set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 # same bound from the apb side
 set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks core_clk]
@@ -68,8 +70,8 @@ set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 
 # asynchronous resets
 set resets [get_ports {core_rst_n apb_presetn}]
-# Both resets are asserted at any time and released through the reset
-# synchronizers, so only the delay to their first flops is bounded.
+# In test mode the reset pins reach every register past the synchronizers.
+# They are asserted at any time, so they are bounded like a crossing.
 set_max_delay $crossing_delay -ignore_clock_latency -from $resets
 # no hold relation for an unclocked input
 set_false_path -hold -from $resets

@@ -19,9 +19,16 @@ export SLOW_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONA
 export FAST_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
 # synthesis
-# The area script of ABC maps for delay, and without the platform's adder cells
-# the carry chains are built from gates that ABC can restructure.
+# ABC's area script maps for delay. The platform's full-adder cells are left
+# out, since their chains miss the core period in the multipliers, and so is
+# the quick ABC pass of yosys's own script, which leaves less slack.
 export ABC_AREA = 1
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+
+# The SDC gives its period through a variable, which the flow doesn't parse.
 export ABC_CLOCK_PERIOD_IN_PS = 13333
+
+# The quarter-wave sine table (512 rows of 15 bits as read) is a constant
+# table, which synthesis maps to logic.
+export SYNTH_MEMORY_MAX_BITS = 8192
