@@ -1,16 +1,19 @@
 Floorplan and power grid
 ========================
 
-``acq`` is a 3:2 rectangle with its ten SRAMs in three rows along the
-east-west axis. The data of one hypothesis flow from the south row
-(spectrum and replicas) and the capture SRAM through the lower channel into
-the FFT banks of the middle row, through the banks and the upper channel
-into the grids of the north row, and from the grids to the report port on
-the north edge. Standard cells fill the two channels between the rows and
-the room east of the north row. The floorplan is built by
-``flow/floorplan.tcl``, the power grid by ``flow/pdn.tcl`` and the
-placement by ``flow/place.tcl``, and ``scripts/check_floorplan.tcl`` holds
-the placed database to the rules on this page.
+``acq`` is a 3:2 rectangle with its ten SRAMs in three rows running east to
+west. The data of a hypothesis flow from the capture SRAM and the south row
+(spectrum and replicas) through the lower channel into the FFT banks of the
+middle row, through the banks and the upper channel into the grids of the
+north row, and from the grids to the report port on the north edge.
+Standard cells fill the two channels between the rows and the room east of
+the north row. The floorplan is built by ``flow/floorplan.tcl``, the power
+grid by ``flow/pdn.tcl`` and the placement by ``flow/place.tcl``.
+``scripts/check_floorplan.tcl`` holds the placed database to the rules on
+this page.
+
+The figures below are those of the current synthesized netlist. The scripts
+derive them again from every new netlist.
 
 Outline
 -------
@@ -18,91 +21,87 @@ Outline
 Utilization is the standard-cell area after scan replacement, taps
 included and fill and decap excluded, over the placeable area. The
 placeable area is the core less the keep-out and less every SRAM grown by
-its 20 um halo, where the halo lies inside the core. The target is 46%.
+its 20 um halo, as far as the halo lies inside the core. The target is 46%.
 
-The outline is derived from the synthesized netlist. The flops are
-replaced by their scan variants first, and the area of the cells is then
-summed. The die is a whole number of 2.72 um rows high and 1.5 times as
-wide, and the core is the die less 10 um on every side, moved inward to the
-site grid. For each die height the placeable area follows from the SRAM
-rows below, and the taps are taken as 1.64% of it (one
-``tapvpwrvgnd_1`` of 1.25 um2 every 28 um of row at the checkerboard
-distance of 14 um). The height whose utilization is nearest 46% is used.
+The flops are replaced by their scan variants before the outline is sized,
+since ``scan_replace`` takes the variants with both outputs (``sdfrbp_1``
+for ``dfrtp_1``, ``sedfxbp_1`` for ``edfxtp_1``). The die is a whole number
+of 2.72 um rows high and 1.5 times as wide, and the core is the die less
+10 um on every side, moved inward to the site grid. For each die height the
+placeable area follows from the SRAM rows below, and the taps are taken as
+1.64% of it (one ``tapvpwrvgnd_1`` of 1.25 um2 every 28 um of row at the
+checkerboard distance of 14 um). The height whose utilization is nearest
+46% is used.
 
-=============================  ======================  ===================
-Quantity                       Value                   Derivation
-=============================  ======================  ===================
-cells after scan replacement   505,363 um2             netlist
-taps                           18,665 um2              1.64% of placeable
-placeable area                 1,138,132 um2           at the die below
-utilization                    46.04%                  (cells + taps) /
-                                                       placeable
-die                            2,533.68 x 1,689.12 um  621 rows high, 3:2
-core                           (10.12, 10.88) to       die less 10 um,
-                               (2,523.56, 1,678.24)    on the site grid
-=============================  ======================  ===================
+=============================  =========================  =====================
+Quantity                       Value                      Source
+=============================  =========================  =====================
+cells after scan replacement   496,904 um2                netlist
+taps                           18,629 um2                 placed by tapcell
+                                                          (18,293 estimated)
+placeable area                 1,115,420 um2              core, halos, keep-out
+utilization                    46.22%                     (cells + taps) /
+                                                          placeable area
+die                            2,529.60 x 1,686.40 um     620 rows, 3:2
+core                           (10.12, 10.88) to          die less 10 um, on
+                               (2,519.42, 1,675.52) um    the site grid
+=============================  =========================  =====================
 
 The middle row needs a core at least 2,445.76 um wide (two 512x32 SRAMs of
 683.10 um, two 256x32 SRAMs of 479.78 um and three gaps of 40 um), which
-46% gives from about 435,000 um2 of cells. Below that the SRAM rows must
-be redesigned, for example with the banks turned by 90 degrees, while the
+46% gives from about 435,000 um2 of cells. Below that the SRAM rows must be
+redesigned, for example with the banks turned by 90 degrees, while the
 outline stays what 46% gives. ``flow/floorplan.tcl`` stops with an error
 in that case.
 
 SRAM rows
 ---------
 
-Every SRAM keeps a halo of 20 um, covered by no row. The gaps between the
-SRAMs of a row are 40 um, so the halos on both sides meet and a gap holds
-no row, which would be too narrow for a tap. The gaps carry wires only.
+Every SRAM keeps a halo of 20 um with no rows. The gaps between the SRAMs
+of a row are 40 um, so the halos on both sides meet and a gap holds no row,
+which would be too narrow for a tap. The gaps carry wires only.
 
-===========  ====================================  ===========  ====================
-Row          SRAMs, west to east                   Orientation  Position
-===========  ====================================  ===========  ====================
-north        grid0, grid1, grid2                   R0           west end on the
-                                                                core's west edge,
-                                                                top at the core's
-                                                                top edge
-middle       capture, bank0, bank1, grid3          R0, grid3    capture on the
-                                                   MX           core's west edge,
-                                                                tops aligned
-south        spectrum, replica A, replica B        MX           spectrum at
-                                                                x = 290 um, bottom
-                                                                at the core's
-                                                                bottom edge
-===========  ====================================  ===========  ====================
+======  ==================================  ==================  ==========================
+Row     SRAMs, west to east                 Orientation         Position
+======  ==================================  ==================  ==========================
+north   grid0, grid1, grid2                 R0                  from the core's west edge,
+                                                                at the core's top edge
+middle  capture, bank0, bank1, grid3        R0, grid3 MX        from the core's west edge,
+                                                                top edges aligned
+south   spectrum, replica A, replica B      MX                  from x = 290 um, at the
+                                                                core's bottom edge
+======  ==================================  ==================  ==========================
 
-Port 0 of every SRAM faces a channel. In R0 its pins lie on the bottom edge,
-so the north row reads and writes the grids from the upper channel, and the
-middle row's capture and banks are written and read on port 0 from the
-lower channel. The banks' port 1 pins (the butterfly reads) lie on their
-top edge and face the upper channel. grid3 is mirrored so that its port 0
-faces the upper channel, where the combiner and the tracker work, and the
-south row is mirrored so that the spectrum and replica ports face the
-lower channel, where the spectral multiplier works. The capture SRAM's
-clock, chip select and address pins on its west edge are reached through
-the 10 um margin of the die, as are the unused port 1 pins of the outer
-rows.
+Port 0 of every SRAM faces a channel. In R0 its pins lie on the bottom
+edge, so the grids of the north row are read and written from the upper
+channel, and the capture SRAM and the banks are written from the lower
+channel. The banks' port 1 pins (the butterfly reads) lie on their top edge
+and face the upper channel. grid3 is mirrored so that its port 0 faces the
+upper channel with the combiner and the tracker, and the south row is
+mirrored so that the spectrum and replica ports face the lower channel with
+the spectral multiplier. The west pins of capture and the unused port 1
+pins of the outer rows are reached through the 10 um margin of the die.
 
 Each SRAM's top edge lies 0.8 um above a multiple of the global router's
 6.9 um tiles, because other offsets left the SRAM's pins in overflowing
-tiles. The north row therefore stands 0.74 um below the core's top edge and
-the south row 1.18 um above its bottom edge, both inside their halos.
+tiles. The north row therefore stands up to 6.9 um below the core's top
+edge (4.92 um here) and the south row 1.18 um above its bottom edge, both
+within their halos.
 
-========  =========  ==========================  =========================
-SRAM      Orient.    Lower left (um)             Upper right (um)
-========  =========  ==========================  =========================
-grid0     R0         (10.12, 1,260.96)           (693.22, 1,677.50)
-grid1     R0         (733.22, 1,260.96)          (1,416.32, 1,677.50)
-grid2     R0         (1,456.32, 1,260.96)        (2,139.42, 1,677.50)
-capture   R0         (10.12, 653.76)             (693.22, 1,070.30)
-bank0     R0         (733.22, 672.80)            (1,213.00, 1,070.30)
-bank1     R0         (1,253.00, 672.80)          (1,732.78, 1,070.30)
-grid3     MX         (1,772.78, 653.76)          (2,455.88, 1,070.30)
-spectrum  MX         (290.00, 12.06)             (973.10, 428.60)
-replica A MX         (1,013.10, 12.06)           (1,696.20, 428.60)
-replica B MX         (1,736.20, 12.06)           (2,419.30, 428.60)
-========  =========  ==========================  =========================
+=========  ======  ===========================  ===========================
+SRAM       Orient  Lower left (um)              Upper right (um)
+=========  ======  ===========================  ===========================
+grid0      R0      (10.12, 1,254.06)            (693.22, 1,670.60)
+grid1      R0      (733.22, 1,254.06)           (1,416.32, 1,670.60)
+grid2      R0      (1,456.32, 1,254.06)         (2,139.42, 1,670.60)
+capture    R0      (10.12, 646.86)              (693.22, 1,063.40)
+bank0      R0      (733.22, 665.90)             (1,213.00, 1,063.40)
+bank1      R0      (1,253.00, 665.90)           (1,732.78, 1,063.40)
+grid3      MX      (1,772.78, 646.86)           (2,455.88, 1,063.40)
+spectrum   MX      (290.00, 12.06)              (973.10, 428.60)
+replica A  MX      (1,013.10, 12.06)            (1,696.20, 428.60)
+replica B  MX      (1,736.20, 12.06)            (2,419.30, 428.60)
+=========  ======  ===========================  ===========================
 
 Channels
 --------
@@ -111,26 +110,58 @@ The lower channel holds the sample input registers, the capture write, the
 NCO, the spectral multiplier with the fused first inverse stage, the
 spectrum copy and the write side of the FFT. The upper channel holds the
 read side and datapath of the FFT, the twiddle table, the combiner and the
-tracker, which also has the room east of the north row. The spectral
-multiplier has twelve of the design's multipliers and the FFT datapath
-four, so the lower channel gets 55% of the row height of both channels.
-The middle row stands where that share puts it, rounded to the tile rule
-above. The FFT write-back and the banks' port 1 address bits 7:1, whose
-pins lie on the banks' east and bottom edges, cross the middle row in the
-gaps beside the banks.
+tracker, and it continues into the room east of the north row. The lower
+channel has sixteen of the design's multipliers (NCO and spectral
+multiplier) and the upper channel six (butterfly and the combiner's
+squares), but the upper channel also has that room, so the lower channel
+gets 55% of the row height of the two channels. The middle row stands where
+that share puts it, moved to the nearest tile line.
 
-===================  ========================  ==========
-Channel              Rows, south to north (um)  Height
-===================  ========================  ==========
-lower                448.60 to 633.76          185.16 um
-upper                1,090.30 to 1,240.96      150.66 um
-east of north row    2,159.42 to 2,523.56 wide  416.54 um
-===================  ========================  ==========
+=======================  ===================================  ==========
+Area                     Rows (um)                            Height
+=======================  ===================================  ==========
+lower channel            y 448.60 to 626.86, and west of the  178.26 um
+                         spectrum SRAM down to y 250
+upper channel            y 1,083.40 to 1,234.06               150.66 um
+east of the north row    x 2,159.42 to 2,519.42,              441.46 um
+                         y 1,234.06 to 1,675.52
+=======================  ===================================  ==========
 
-The middle row ends 67.68 um short of the core's east edge, so 47.68 um of
-rows east of grid3's halo join the two channels at the APB end.
+The middle row ends 63.54 um short of the core's east edge, so 43.54 um
+of rows east of grid3's halo join the two channels at the APB end.
 ``cut_rows`` removes every row under a halo and every row narrower than
 14 um.
+
+Signals between the channels
+----------------------------
+
+Signals between the lower and upper channels cross the middle row in its
+three gaps, in the 10 um margins west of capture and east of the core, and
+in the 63.54 um east of grid3, of which 43.54 um hold rows. Together that
+is about 204 um, or about 615 tracks of met2 and met4 besides those under
+the met4 straps, and about 490 at the global router's derating of 20%. The
+FFT write-back, the spectrum copy, the combiner's lags and the settings
+from the registers must cross. The banks' port 1 address bits 7:1, whose
+pins lie on the banks' east and bottom edges, cross in the gaps beside the
+banks.
+
+=====================================================  ==============
+Quantity, placed design                                Value
+=====================================================  ==============
+nets with pins in both channels                        460
+crossing tracks, derated                               about 490
+global route overflow, all layers                      9,830
+of it, tiles over the middle row's SRAMs               7,799
+of it, tiles in the channels                           about 430
+=====================================================  ==============
+
+The overflow is that of a global route of the placed design with the
+platform's derating of 0.2 on met1 to met4. The crossing demand is close
+to the supply, and the global router leaves the nets that find no track in
+a gap over the SRAMs. Routing must bring this overflow to zero. A
+hierarchical netlist would let the placer keep the
+butterfly datapath and the spectral multiplier each within one channel,
+which cuts the crossings to the registered paths above.
 
 Keep-out
 --------
@@ -141,8 +172,8 @@ no rows, so neither cells, met1 rails nor met4 straps enter it. Only the
 met5 supply straps cross it.
 
 The strip between the keep-out and the spectrum SRAM's halo (x from 250 to
-270 um, below the keep-out's top) has a hard placement blockage and no rows
-either. With the halo beside it, it leaves a 40 um channel free of cells
+270 um, up to y = 250 um) has a hard placement blockage and no rows either.
+With the halo beside it, it leaves a channel 40 um wide and free of cells
 from the south edge to the lower channel, where the sample input registers
 sit. That is the route of the sample bus in the ECO revision, which moves
 the sample pins to the south edge east of the keep-out.
@@ -150,67 +181,81 @@ the sample pins to the south edge east of the keep-out.
 Pins
 ----
 
-Pins lie on met3 on the west and east edges and on met2 on the north edge,
-spread evenly over the span of their group in the order listed. The south
-edge carries no pin.
+Pins lie on met3 on the west and east edges and on met2 on the north edge.
+Each group is spread evenly over its span in the order listed, and the
+south edge carries no pin.
 
-=====  =============================================  ===========================
-Edge   Pins, in order                                 Span (um)
-=====  =============================================  ===========================
-west   ``core_clk``, ``core_rst_n``, ``sample_valid``,  y 448.60 to 633.76, the
-       ``sample_data[0:23]``                            lower channel
-north  ``irq``, ``report_valid``, ``report_ready``,     x 2,159.42 to 2,523.56,
-       ``report_data[0:47]``                            east of the north row
-east   ``scan_en``, ``scan_mode``, ``scan_in[0:7]``,    y 448.60 to 633.76, the
-       ``scan_out[0:7]``                                lower channel
-east   ``apb_pclk``, ``apb_presetn``, ``apb_psel``,     y 1,090.30 to 1,678.24,
-       ``apb_penable``, ``apb_pwrite``,                 upper channel and the
-       ``apb_pready``, ``apb_pslverr``,                 room east of the north
-       ``apb_paddr[0:15]``, ``apb_pwdata[0:31]``,       row
-       ``apb_prdata[0:31]``
-=====  =============================================  ===========================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 55 35
+
+   * - Edge
+     - Pins, in order
+     - Span (um)
+   * - west
+     - ``core_clk``, ``core_rst_n``, ``sample_valid``, ``sample_data[0]``
+       to ``sample_data[23]``
+     - y 448.60 to 626.86, the lower channel
+   * - north
+     - ``irq``, ``report_valid``, ``report_ready``, ``report_data[0]`` to
+       ``report_data[47]``
+     - x 2,159.42 to 2,519.42, east of the north row
+   * - east
+     - ``scan_en``, ``scan_mode``, ``scan_in[0]`` to ``scan_in[7]``,
+       ``scan_out[0]`` to ``scan_out[7]``
+     - y 448.60 to 626.86, the lower channel
+   * - east
+     - ``apb_pclk``, ``apb_presetn``, ``apb_psel``, ``apb_penable``,
+       ``apb_pwrite``, ``apb_pready``, ``apb_pslverr``, then ``apb_paddr``,
+       ``apb_pwdata`` and ``apb_prdata``, each from bit 0
+     - y 1,083.40 to 1,675.52, the upper channel and the room east of the
+       north row
 
 Power grid
 ----------
 
 The supply nets are ``VDD`` and ``VSS``, as the platform names them.
 
-=====  =================  =======  =========  ===========================
-Layer  Direction          Width    Pitch      Role
-=====  =================  =======  =========  ===========================
-met1   east-west          0.48 um  2.72 um    rails along the rows
-met4   north-south        1.6 um   27.14 um   straps over the rows,
-                                              cut at the SRAMs
-met5   east-west          1.6 um   27.2 um    straps at the chip grid's
-                                              pitch, die edge to die edge,
-                                              the block's supply pins
-=====  =================  =======  =========  ===========================
+=====  ===========  =======  =========  ===================================
+Layer  Direction    Width    Pitch      Use
+=====  ===========  =======  =========  ===================================
+met1   east-west    0.48 um  2.72 um    rails along the rows
+met4   north-south  1.6 um   27.14 um   straps between the SRAMs, none over
+                                        the SRAMs or the keep-out
+met5   east-west    1.6 um   27.2 um    straps at the chip grid's pitch from
+                                        the west to the east edge of the
+                                        die, the block's supply pins
+=====  ===========  =======  =========  ===================================
 
 The met5 straps run over the SRAMs and the keep-out and end on the die's
 west and east edges, where the chip grid continues. Each SRAM's supply
-pins ``vccd1`` and ``vssd1`` are met4 rings, joined to every met5 strap
-that crosses their west and east sides. ``check_power_grid`` finds every
-shape of both nets connected.
+pins ``vccd1`` and ``vssd1`` are met4 rings, joined by vias to every met5
+strap that crosses their west and east sides. ``check_power_grid`` finds
+every shape of both nets connected.
 
 Static drop
 ~~~~~~~~~~~
 
-The straps are fed only at their west and east ends. A strap of length
-L fed at both ends and loaded evenly drops I R / 8 at its middle, with
-R = 0.0285 ohm/sq x L / W the resistance of met5.
+The straps are fed only at their west and east ends. A strap of length L
+and width W, fed at both ends and loaded evenly with a current I, drops
+I R / 8 at its middle, where R = 0.0285 ohm/sq x L / W on met5.
 
-==========================================  ===============
-Quantity                                    Value
-==========================================  ===============
-straps of one net                           62
-strap resistance, 2,533.68 um / 1.6 um      45.1 ohm
-SRAMs, 10 x 6 mW                            60 mW
-standard cells                              see below
-==========================================  ===============
+==============================================  ============
+Quantity                                        Value
+==============================================  ============
+straps of each net                              62
+strap resistance, 2,529.60 um / 1.6 um          45.1 ohm
+SRAMs, 10 x 6 mW                                60 mW
+standard cells, estimate (below)                361 mW
+current of each rail                            234 mA
+current of each strap                           3.8 mA
+drop at the middle of a strap                   21 mV (1.2%)
+==============================================  ============
 
-With the standard cells taken at 60 mW as well, each rail carries
-67 mA, or 1.07 mA a strap, and the met5 drop at the middle of a strap is
-6.0 mV. The met4 straps and met1 rails add less than 1 mV, because every
-rail is fed by a met4 strap every 27 um. The total is within 0.4% of 1.8 V,
-against the specification's 2%. The figure is an estimate, and the
-sign-off drop is taken at the power of the sustained workload.
+The standard cells are taken at 361 mW, the figure that OpenSTA gives at
+the typical corner on the placed design with its default activity (0.1 at
+the inputs, propagated through the logic) and ideal clocks. That is an upper bound until
+the activity of the sustained workload is known. The met1 rails and met4
+straps add less than 0.1 mV, because a met4 strap feeds every rail each
+27 um. The drop of each rail is within the specification's 2% (36 mV). The
+sign-off figure is taken at the power of the sustained workload.

@@ -8,10 +8,9 @@ if {[info exists ::env(BUILD_DIR)]} {
 }
 set view_dir $build_dir/views
 set report_dir $build_dir/reports
+set signal_layers met1-met4
+set clock_layers met3-met4
 set sdc_file constraints/acq_func.sdc
-if {[info exists ::env(SDC_FILE)]} {
-  set sdc_file $::env(SDC_FILE)
-}
 file mkdir $report_dir
 
 set sram_lefs [glob -nocomplain $view_dir/sky130_sram_*.lef]
@@ -32,9 +31,10 @@ foreach lib $sram_libs {
 # A stage starts from the synthesized netlist or from the previous stage's
 # database, which carries the technology and the cell abstracts with it.
 proc load_design {input} {
-  global platform_dir sram_lefs sdc_file
+  global platform_dir sram_lefs sdc_file signal_layers clock_layers
   if {[file extension $input] eq ".odb"} {
     read_db $input
+    set_routing_layers -signal $signal_layers -clock $clock_layers
   } else {
     read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
     read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
@@ -44,8 +44,8 @@ proc load_design {input} {
     read_verilog $input
     link_design acq
   }
+  # scan_en and scan_mode stay free, so that shift paths are repaired too
+  set ::scan_free 1
   read_sdc $sdc_file
-
   source $platform_dir/setRC.tcl
-  set_routing_layers -signal met1-met4 -clock met3-met4
 }

@@ -1,0 +1,51 @@
+source flow/common.tcl
+load_design $build_dir/3_pdn.odb
+
+# taps
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
+global_connect
+write_db $build_dir/4_1_taps.odb
+
+# global placement
+# A tie cell that abuts some cells breaks the npc.2 rule, so it keeps one
+# free site on each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_placement -timing_driven -density 0.60
+write_db $build_dir/4_2_global.odb
+
+# electrical repair
+estimate_parasitics -placement
+buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
+repair_design
+write_db $build_dir/4_3_repair.odb
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_db $build_dir/4_place.odb
+write_def $build_dir/4_place.def
+
+# report
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isCore]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    incr cell_count
+  }
+}
+set report [open $report_dir/4_place.rpt w]
+puts $report [format "cells, taps in         %d" $cell_count]
+puts $report [format "cell area, taps in     %.0f um2" $cell_area]
+puts $report [format "setup WNS, slow        %.3f ns" [sta::worst_slack -max -scene slow]]
+puts $report [format "setup TNS, slow        %.3f ns" [sta::total_negative_slack -max -scene slow]]
+puts $report [format "hold WNS, fast         %.3f ns" [sta::worst_slack -min -scene fast]]
+puts $report [format "hold TNS, fast         %.3f ns" [sta::total_negative_slack -min -scene fast]]
+close $report
+report_checks -path_delay max -scenes slow -format full_clock_expanded >> $report_dir/4_place.rpt
+report_checks -path_delay min -scenes fast -format full_clock_expanded >> $report_dir/4_place.rpt

@@ -1,0 +1,299 @@
+set build_dir build/acq
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir $::env(BUILD_DIR)
+}
+set failed 0
+set passed 0
+
+proc check {name ok detail} {
+  global failed passed
+  if {$ok} {
+    puts "PASS  $name: $detail"
+    incr passed
+  } else {
+    puts "FAIL  $name: $detail"
+    incr failed
+  }
+}
+
+proc read_block {file} {
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $file
+  return [[$db getChip] getBlock]
+}
+
+proc box_um {block box} {
+  set dbu [$block getDbUnitsPerMicron]
+  return [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+
+proc overlaps {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+}
+
+proc clip {box limit} {
+  lassign $box x1 y1 x2 y2
+  lassign $limit lx1 ly1 lx2 ly2
+  return [list [expr {max($x1, $lx1)}] [expr {max($y1, $ly1)}] [expr {min($x2, $lx2)}] [expr {min($y2, $ly2)}]]
+}
+
+proc union_area {boxes} {
+  set xs {}
+  set ys {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    lappend xs $x1 $x2
+    lappend ys $y1 $y2
+  }
+  set xs [lsort -real -unique $xs]
+  set ys [lsort -real -unique $ys]
+  set area 0.0
+  for {set i 1} {$i < [llength $xs]} {incr i} {
+    set left [lindex $xs $i-1]
+    set right [lindex $xs $i]
+    for {set j 1} {$j < [llength $ys]} {incr j} {
+      set bottom [lindex $ys $j-1]
+      set top [lindex $ys $j]
+      foreach box $boxes {
+        if {[overlaps [list $left $bottom $right $top] $box]} {
+          set area [expr {$area + ($right - $left) * ($top - $bottom)}]
+          break
+        }
+      }
+    }
+  }
+  return $area
+}
+
+# Standard-cell area after scan replacement, taps in and fill and decap out,
+# over the core less each SRAM grown by its halo and clipped to the core,
+# and less the keep-out.
+set keepout {0 0 250 250}
+set halo 20
+
+proc utilization {block} {
+  global keepout halo
+  set dbu [$block getDbUnitsPerMicron]
+  set core [box_um $block [$block getCoreArea]]
+  set blocked [list [clip $keepout $core]]
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      lassign [box_um $block [$inst getBBox]] x1 y1 x2 y2
+      set grown [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
+      lappend blocked [clip $grown $core]
+    } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER" && ![string match *decap* [$master getName]]} {
+      set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+  }
+  lassign $core x1 y1 x2 y2
+  set placeable [expr {($x2 - $x1) * ($y2 - $y1) - [union_area $blocked]}]
+  return [list [expr {100 * $cell_area / $placeable}] $cell_area $placeable]
+}
+
+# utilization
+# The target holds for the netlist with its scan flops and taps, which the
+# database before global placement has. Placement adds buffers to it.
+lassign [utilization [read_block $build_dir/4_1_taps.odb]] percent cell_area placeable
+check "utilization at the floorplan" [expr {abs($percent - 46.0) <= 1.0}] \
+  [format "%.2f%%, %.0f um2 of cells, taps in, over %.0f um2, for 46 +- 1" $percent $cell_area $placeable]
+
+set block [read_block $build_dir/4_place.odb]
+set tech [[$block getDataBase] getTech]
+lassign [utilization $block] percent cell_area placeable
+puts [format "NOTE  utilization after placement: %.2f%%, %.0f um2 of cells" $percent $cell_area]
+
+# outline
+lassign [box_um $block [$block getDieArea]] die_left die_bottom die_right die_top
+lassign [box_um $block [$block getCoreArea]] core_left core_bottom core_right core_top
+set die_width [expr {$die_right - $die_left}]
+set die_height [expr {$die_top - $die_bottom}]
+check "die 3:2" [expr {abs($die_width / $die_height - 1.5) < 1e-4}] \
+  [format "%.2f x %.2f um" $die_width $die_height]
+
+# The rows snap the core inward by less than one site (0.46 um) or one
+# row (2.72 um).
+set margins [list [expr {$core_left - $die_left}] [expr {$core_bottom - $die_bottom}] \
+  [expr {$die_right - $core_right}] [expr {$die_top - $core_top}]]
+lassign $margins west south east north
+check "core margin 10 um" [expr {$west >= 10 && $west < 10.46 && $east >= 10 && $east < 10.46 \
+  && $south >= 10 && $south < 12.72 && $north >= 10 && $north < 12.72}] \
+  [format "west %.2f, south %.2f, east %.2f, north %.2f um" {*}$margins]
+
+# keep-out
+set cells_in 0
+foreach inst [$block getInsts] {
+  if {[overlaps [box_um $block [$inst getBBox]] $keepout]} {
+    incr cells_in
+  }
+}
+check "keep-out free of cells" [expr {$cells_in == 0}] "$cells_in instances overlap it"
+
+set covered {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set layer [[$box getTechLayer] getName]
+  lassign [box_um $block $box] x1 y1 x2 y2
+  if {$x1 <= 0 && $y1 <= 0 && $x2 >= 250 && $y2 >= 250} {
+    lappend covered $layer
+  }
+}
+set missing [lmap layer {met1 met2 met3 met4} {expr {$layer in $covered ? [continue] : $layer}}]
+check "keep-out routing blockages" [expr {[llength $missing] == 0}] "met1-met4, missing: [expr {$missing eq {} ? {none} : $missing}]"
+
+set hard_placement 0
+foreach blockage [$block getBlockages] {
+  lassign [box_um $block [$blockage getBBox]] x1 y1 x2 y2
+  if {![$blockage isSoft] && $x1 <= $core_left && $y1 <= $core_bottom && $x2 >= 250 && $y2 >= 250} {
+    set hard_placement 1
+  }
+}
+check "keep-out placement blockage" $hard_placement "hard, over the keep-out's part of the core"
+
+set intruders {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        set layer via
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer ne "met5" && [overlaps [box_um $block $shape] $keepout]} {
+        lappend intruders "[$net getName] $layer"
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL" || ![overlaps [box_um $block [$wire getBBox]] $keepout]} {
+    continue
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      if {[overlaps [box_um $block [$path_shape cget -shape]] $keepout]} {
+        lappend intruders "[$net getName] wire"
+      }
+    }
+  }
+}
+set intruders [lsort -unique $intruders]
+check "keep-out free of wires below met5" [expr {[llength $intruders] == 0}] \
+  "[llength $intruders] nets: [lrange $intruders 0 4]"
+
+# SRAM rows
+proc sram {block role} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp "^u_$role\[./\]u_macro\$" [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "no SRAM u_$role/u_macro"
+}
+
+proc check_row {block roles orientations edge reference} {
+  set boxes {}
+  set ok 1
+  foreach role $roles orientation $orientations {
+    set inst [sram $block $role]
+    set box [box_um $block [$inst getBBox]]
+    if {[$inst getOrient] ne $orientation} {
+      set ok 0
+    }
+    lappend boxes $box
+  }
+  for {set i 1} {$i < [llength $boxes]} {incr i} {
+    set gap [expr {[lindex $boxes $i 0] - [lindex $boxes $i-1 2]}]
+    if {abs($gap - 40) > 0.01 || abs([lindex $boxes $i 3] - [lindex $boxes 0 3]) > 0.01} {
+      set ok 0
+    }
+  }
+  switch $edge {
+    north { set offset [expr {$reference - [lindex $boxes 0 3]}] }
+    south { set offset [expr {[lindex $boxes 0 1] - $reference}] }
+    west  { set offset [expr {[lindex $boxes 0 0] - $reference}] }
+  }
+  if {$offset < 0 || $offset >= 6.9} {
+    set ok 0
+  }
+  check "row [join $roles {, }]" $ok \
+    [format "%s, 40 um gaps, %.2f um from the %s reference, tops aligned" [join $orientations /] $offset $edge]
+}
+
+check_row $block {grid0 grid1 grid2} {R0 R0 R0} north $core_top
+check_row $block {capture bank0 bank1 grid3} {R0 R0 R0 MX} west $core_left
+check_row $block {spectrum replica_a replica_b} {MX MX MX} south $core_bottom
+set spectrum_left [lindex [box_um $block [[sram $block spectrum] getBBox]] 0]
+check "south row start" [expr {abs($spectrum_left - 290) < 0.01}] [format "spectrum at x = %.2f um" $spectrum_left]
+set north_bottom [lindex [box_um $block [[sram $block grid0] getBBox]] 1]
+set middle_bottom [lindex [box_um $block [[sram $block capture] getBBox]] 1]
+set middle_top [lindex [box_um $block [[sram $block capture] getBBox]] 3]
+set south_top [lindex [box_um $block [[sram $block spectrum] getBBox]] 3]
+check "row order" [expr {$south_top + 40 < $middle_bottom && $middle_top + 40 < $north_bottom}] \
+  [format "lower channel %.1f um, upper channel %.1f um between SRAMs" \
+    [expr {$middle_bottom - $south_top}] [expr {$north_bottom - $middle_top}]]
+
+# pins
+set north_row_right [lindex [box_um $block [[sram $block grid2] getBBox]] 2]
+set misplaced {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set bpin [lindex [$bterm getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    if {$layer ne "met5"} {
+      lappend misplaced "$name ($layer)"
+    }
+    continue
+  }
+  lassign [box_um $block $box] x1 y1 x2 y2
+  if {$x1 <= $die_left} {
+    set edge west
+  } elseif {$x2 >= $die_right} {
+    set edge east
+  } elseif {$y2 >= $die_top} {
+    set edge north
+  } elseif {$y1 <= $die_bottom} {
+    set edge south
+  } else {
+    set edge inside
+  }
+  if {[regexp {^(core_clk|core_rst_n|sample_)} $name]} {
+    set ok [expr {$edge eq "west" && $y1 >= 250}]
+  } elseif {[regexp {^(report_|irq)} $name]} {
+    set ok [expr {$edge eq "north" && $x1 >= $north_row_right}]
+  } elseif {[regexp {^(apb_|scan_)} $name]} {
+    set ok [expr {$edge eq "east"}]
+  } else {
+    set ok 0
+  }
+  if {!$ok || $layer ni {met2 met3}} {
+    lappend misplaced "$name ($edge, $layer)"
+  }
+}
+check "pins on their edges" [expr {[llength $misplaced] == 0}] \
+  "[llength [$block getBTerms]] pins, [llength $misplaced] misplaced [lrange $misplaced 0 4]"
+
+# scan flops
+set plain_flops 0
+foreach inst [$block getInsts] {
+  if {[regexp {^sky130_fd_sc_hd__e?df} [[$inst getMaster] getName]]} {
+    incr plain_flops
+  }
+}
+check "scan replacement" [expr {$plain_flops == 0}] "$plain_flops flops without scan"
+
+# routing layers
+set max_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+check "top routing layer" [expr {$max_layer eq "met4"}] "$max_layer in the database's settings"
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed > 0}]
