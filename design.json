@@ -35,7 +35,7 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "seconds": 30,
+    "seconds": 25,
     "plusargs": [
       "+test=workload +case=workload",
       "+test=case +case=hypotheses",
@@ -47,8 +47,8 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2"
+      "+test=peaks",
+      "+test=resets +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

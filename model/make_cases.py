@@ -223,6 +223,19 @@ PEAK_RULE_CLOSE = {
     "C": (1, 4, 11, 110),
 }
 
+# neighbours of peaks 0, 1, 4, 5 and 6, each larger than every later peak
+# and each to be excluded, by even and odd lags and from either grid
+PEAK_RULE_NEIGHBOURS = (
+    (0, 13, 54, 299),
+    (1, 14, 56, 298),
+    (0, 12, 55, 297),
+    (1, 0, 4, 296),
+    (0, 2, 6, 295),
+    (1, 6, 60, 239),
+    (0, 1, 0, 209),
+    (1, 5, 12, 105),
+)
+
 
 def case_peak_rule():
     rng = np.random.RandomState(5)
@@ -231,7 +244,7 @@ def case_peak_rule():
         for o in range(acq.OFFSETS):
             for t in range(acq.LAGS):
                 grid_field(grid_init, g, o, t, int(rng.randint(0, 61)))
-    for h, o, t, e in PEAK_RULE_SIX + tuple(PEAK_RULE_CLOSE.values()):
+    for h, o, t, e in PEAK_RULE_SIX + tuple(PEAK_RULE_CLOSE.values()) + PEAK_RULE_NEIGHBOURS:
         grid_field(grid_init, h, o, t, e)
 
     # equal energy in the same cell of the other grid, which the first one excludes
@@ -321,6 +334,7 @@ def check_peak_rule(case):
     expected += [PEAK_RULE_CLOSE["C"][:3], PEAK_RULE_CLOSE["Z"][:3]]
     got = [p[:3] for p in case.peaks[0]]
     assert got == expected, got
+    assert not any(p[:3] in got for p in PEAK_RULE_NEIGHBOURS)
     assert case.model.grids == [case.grid_init[g * 512:(g + 1) * 512] for g in range(acq.GRIDS)]
     return ["  ranks: " + ", ".join(f"h{h} o{o} t{t}" for h, o, t in got) + " (A and B excluded by C)"]
 

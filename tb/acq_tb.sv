@@ -148,19 +148,14 @@ module acq_tb;
   // checks and summary
   int    errors = 0;
   string group = "startup";
-  string group_order[$];
-  int    group_checks[string];
-  int    group_fails[string];
+  int    group_checks = 0;
+  int    group_fails = 0;
+  string summary[$];
 
   function automatic void check(bit ok, string what);
-    if (!group_checks.exists(group)) begin
-      group_order.push_back(group);
-      group_checks[group] = 0;
-      group_fails[group] = 0;
-    end
-    group_checks[group]++;
+    group_checks++;
     if (!ok) begin
-      group_fails[group]++;
+      group_fails++;
       errors++;
       if (errors <= 60) begin
         $display("[%0t] MISMATCH %s: %s", $time, group, what);
@@ -169,31 +164,38 @@ module acq_tb;
   endfunction
 
   function automatic void check_value(logic [63:0] got, logic [63:0] expected, string what);
-    check(got === expected, $sformatf("%s is %h, expected %h", what, got, expected));
+    if (got !== expected) begin
+      check(1'b0, $sformatf("%s is %h, expected %h", what, got, expected));
+    end else begin
+      group_checks++;
+    end
   endfunction
 
   function automatic void fail(string what);
     check(1'b0, what);
   endfunction
 
-  function automatic void start_group(string name);
-    group = name;
-    if (!group_checks.exists(group)) begin
-      group_order.push_back(group);
-      group_checks[group] = 0;
-      group_fails[group] = 0;
+  function automatic void close_group();
+    if (group_checks > 0 || group_fails > 0) begin
+      if (group_fails == 0) begin
+        summary.push_back($sformatf("CHECK %-30s %0d checks, ok", group, group_checks));
+      end else begin
+        summary.push_back($sformatf("CHECK %-30s %0d checks, %0d failed", group, group_checks, group_fails));
+      end
     end
+    group_checks = 0;
+    group_fails = 0;
+  endfunction
+
+  function automatic void start_group(string name);
+    close_group();
+    group = name;
   endfunction
 
   task automatic finish_bench();
-    foreach (group_order[i]) begin
-      string name;
-      name = group_order[i];
-      if (group_fails[name] == 0) begin
-        $display("CHECK %-30s %0d checks, ok", name, group_checks[name]);
-      end else begin
-        $display("CHECK %-30s %0d checks, %0d failed", name, group_checks[name], group_fails[name]);
-      end
+    close_group();
+    foreach (summary[i]) begin
+      $display("%s", summary[i]);
     end
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -254,9 +256,15 @@ module acq_tb;
       started |-> !$isunknown({report_valid, irq}) && (!report_valid || !$isunknown(report_data)))
     else $error("report_valid, irq or report_data unknown after reset");
 
+  a_apb_in_reset: assert property (@(posedge apb_pclk)
+      started && !apb_presetn && $past(!apb_presetn) && apb_psel && apb_penable |-> apb_pready === 1'b1 && apb_pslverr === 1'b1)
+    else $error("an access during apb_presetn did not end at once with apb_pslverr");
+
+  bit apb_settled = 1'b0;
+
   a_apb_idle_ready: assert property (@(posedge apb_pclk)
-      started && !apb_presetn && $past(!apb_presetn) |-> apb_pready === 1'b1)
-    else $error("apb_pready not high during apb_presetn");
+      started && apb_settled && !apb_psel |-> apb_pready === 1'b1)
+    else $error("apb_pready low between accesses");
 
   // ready driver and report monitor
   typedef enum {READY_HIGH, READY_LOW, READY_RANDOM, READY_BUDGET} ready_mode_t;
@@ -272,7 +280,6 @@ module acq_tb;
   longint      first_valid_cycle = 0;
   int          first_valid_count = 0;
   bit          irq_with_first = 1'b0;
-  int          transfers = 0;
 
   always @(negedge core_clk) begin
     transfer_next <= report_valid === 1'b1 && report_ready === 1'b1;
@@ -291,7 +298,6 @@ module acq_tb;
     if (taken) begin
       report_queue.push_back(transfer_data);
       transfer_cycles.push_back(cycle);
-      transfers <= transfers + 1;
       if (ready_mode == READY_BUDGET && ready_budget > 0) begin
         ready_budget = ready_budget - 1;
       end
@@ -377,9 +383,41 @@ module acq_tb;
   // apb master
   real    last_transfer_ns = 0.0;
   real    setup_ns = 0.0;
+  bit     master_ignores_reset = 1'b0;
+
+  // one process drives every transfer, which keeps the callers small
+  bit          request_pending = 1'b0;
+  bit          request_write = 1'b0;
+  logic [15:0] request_address = '0;
+  logic [31:0] request_wdata = '0;
+  logic [31:0] answer_rdata = '0;
+  bit          answer_refused = 1'b0;
+  int          answer_waits = 0;
+  bit          answer_aborted = 1'b0;
+
+  initial begin
+    forever begin
+      wait (request_pending);
+      apb_drive(request_write, request_address, request_wdata, answer_rdata, answer_refused, answer_waits, answer_aborted);
+      request_pending = 1'b0;
+    end
+  end
 
   task automatic apb_transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                               output logic [31:0] rdata, output bit refused, output int waits, output bit aborted);
+    request_write = write;
+    request_address = address;
+    request_wdata = wdata;
+    request_pending = 1'b1;
+    wait (!request_pending);
+    rdata = answer_rdata;
+    refused = answer_refused;
+    waits = answer_waits;
+    aborted = answer_aborted;
+  endtask
+
+  task automatic apb_drive(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                           output logic [31:0] rdata, output bit refused, output int waits, output bit aborted);
     bit ready;
     bit error;
     logic [31:0] data;
@@ -388,7 +426,7 @@ module acq_tb;
     waits = 0;
     aborted = 1'b0;
     @(posedge apb_pclk);
-    if (!apb_presetn) begin
+    if (!apb_presetn && !master_ignores_reset) begin
       aborted = 1'b1;
       return;
     end
@@ -411,10 +449,11 @@ module acq_tb;
         fail($sformatf("apb_pready unknown in an access to %h", address));
       end
       @(posedge apb_pclk);
-      if (!apb_presetn) begin
+      if (!apb_presetn && !master_ignores_reset) begin
         // the master shares the reset and drops the transfer
         apb_psel = 1'b0;
         apb_penable = 1'b0;
+        apb_idle_values();
         aborted = 1'b1;
         return;
       end
@@ -430,6 +469,9 @@ module acq_tb;
         break;
       end
       waits++;
+      if (waits == 7) begin
+        fail($sformatf("access to %h took more than 6 wait states", address));
+      end
       if (waits > 64) begin
         fail($sformatf("access to %h not answered after 64 cycles", address));
         aborted = 1'b1;
@@ -440,7 +482,15 @@ module acq_tb;
     #(DRIVE_DELAY);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
+    apb_idle_values();
   endtask
+
+  // between transfers the bus carries anything
+  function automatic void apb_idle_values();
+    apb_pwrite = 1'($urandom);
+    apb_paddr = 16'($urandom);
+    apb_pwdata = $urandom;
+  endfunction
 
   // shadow of the read-write registers
   logic [31:0] shadow[logic [15:0]];
@@ -549,7 +599,15 @@ module acq_tb;
     check_shadow(when);
   endtask
 
-  // wait deadline the core domain answers after a reset
+  // after a core reset nothing may come out of the report port, not even a stale peak search
+  task automatic check_no_reports(int cycles, string when);
+    int count;
+    count = first_valid_count;
+    core_cycles(cycles);
+    check(first_valid_count == count && report_valid === 1'b0, {"report_valid ", when});
+  endtask
+
+  // wait until the core domain answers after a reset
   task automatic wait_core_ready(int limit, output int attempts);
     logic [31:0] data;
     bit refused;
@@ -562,17 +620,16 @@ module acq_tb;
     end while ((refused || aborted) && attempts < limit);
     check(!refused && !aborted, $sformatf("core not answering %0d accesses after reset", attempts));
     check_value(data, ID_VALUE, "ID after reset");
+    apb_settled = 1'b1;
   endtask
 
   // resets
-  bit core_reset_seen = 1'b0;
-
   task automatic reset_pulse(bit core, bit apb);
+    apb_settled = 1'b0;
     if (core) begin
       core_rst_n = 1'b0;
       sample_enable = 1'b0;
       window_armed = 1'b0;
-      core_reset_seen = 1'b1;
     end
     if (apb) begin
       apb_presetn = 1'b0;
@@ -718,6 +775,7 @@ module acq_tb;
   endfunction
 
   // passes
+  logic [31:0] hyp_cycles_seen = '0;
   int     pass_number = 0;
   longint pass_window = 0;
 
@@ -783,10 +841,26 @@ module acq_tb;
   // one whole pass with the reports taken as ready_mode says
   task automatic run_pass(settings_t s, int base, int lead, output logic [47:0] got[8], output longint measured);
     int count;
+    logic [31:0] previous;
+    logic [31:0] data;
     count = first_valid_count;
+    apb_read(REG_HYP_CYCLES, previous);
     start_pass(s, base, lead);
     wait_window(sample_realtime ? 200 * (lead + 520) : 8 * (lead + 520));
+
+    // HYP_CYCLES keeps the last completed hypothesis while the next one runs
+    core_cycles(20000);
+    read_check(REG_HYP_CYCLES, previous, "HYP_CYCLES during the first hypothesis");
+    if (s.hyp_last[1:0] != 0) begin
+      core_cycles(50000);
+      apb_read(REG_HYP_CYCLES, data);
+      check(data != previous || previous != 0, "HYP_CYCLES not set after the first hypothesis");
+      hyp_cycles_seen = data;
+    end
     wait_first_report(count, pass_limit(s));
+    if (s.hyp_last[1:0] != 0) begin
+      read_check(REG_HYP_CYCLES, hyp_cycles_seen, "HYP_CYCLES of every hypothesis");
+    end
     measured = first_valid_cycle - last_window_cycle;
     check(!irq_reports_on || irq_with_first, "irq low in the cycle of report 0");
     collect_reports(8, 100000, got);
@@ -844,28 +918,85 @@ module acq_tb;
 
   `include "acq_tb_tests.svh"
 
+  // each test runs in a process of its own, which keeps every compiled process small
+  bit reset_done = 1'b0;
+
   initial begin
     #0.01;
     case (test_name)
-      "workload":     watchdog_us = 20000.0;
-      "case":         watchdog_us = 20000.0;
-      default:        watchdog_us = 12000.0;
-    endcase
-    initial_reset();
-    case (test_name)
-      "workload":     test_case(1'b1);
-      "case":         test_case(1'b0);
-      "window":       test_window();
-      "apb_errors":   test_apb_errors();
-      "backpressure": test_backpressure();
-      "core_reset":   test_core_reset();
-      "apb_reset":    test_apb_reset();
-      "resets":       test_resets();
+      "workload", "case": watchdog_us = 20000.0;
+      "window", "apb_errors", "backpressure", "core_reset", "apb_reset", "resets", "peaks": watchdog_us = 12000.0;
       default: begin
         fail({"unknown test ", test_name});
+        finish_bench();
       end
     endcase
-    finish_bench();
+    initial_reset();
+    reset_done = 1'b1;
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "workload" || test_name == "case") begin
+      test_case(test_name == "workload");
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "window") begin
+      test_window();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "apb_errors") begin
+      test_apb_errors();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "apb_reset") begin
+      test_apb_reset();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "peaks") begin
+      test_peaks();
+      finish_bench();
+    end
   end
 
 endmodule

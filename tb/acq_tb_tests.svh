@@ -1,27 +1,18 @@
   // common steps after a reset
 
-  task automatic first_access_after_core_reset(string when);
+  // an access whose setup phase is in the first cycle after a reset is refused at once and has no effect
+  task automatic first_access_after_reset(string when);
     logic [31:0] data;
     bit refused;
     int waits;
     bit aborted;
     int attempts;
-    apb_transfer(1'b0, REG_ID, '0, data, refused, waits, aborted);
+    apb_transfer(1'b1, freq_address(3), ~shadow[freq_address(3)], data, refused, waits, aborted);
     check(refused && waits == 0 && !aborted,
-          $sformatf("access in the first cycle %s: pslverr %0d after %0d wait cycles", when, refused, waits));
+          $sformatf("write in the first cycle %s: pslverr %0d after %0d wait cycles", when, refused, waits));
     wait_core_ready(12, attempts);
-  endtask
-
-  task automatic first_access_after_apb_reset(string when);
-    logic [31:0] data;
-    bit refused;
-    int waits;
-    bit aborted;
-    int attempts;
-    apb_transfer(1'b0, REG_ID, '0, data, refused, waits, aborted);
-    check(!aborted && (refused || data === ID_VALUE),
-          $sformatf("access in the first cycle %s answered without pslverr and read %h", when, data));
-    wait_core_ready(8, attempts);
+    read_check(freq_address(3), shadow[freq_address(3)], {"FREQ3 after a refused write ", when});
+    read_check(REG_ERROR, 0, {"ERROR after a refused write ", when});
   endtask
 
   // an idle register write, from its setup edge to its last edge
@@ -40,7 +31,7 @@
     fork
       begin
         apb_transfer(1'b1, address, data, rdata, refused, waits, aborted);
-        ended_ns = $realtime;
+        ended_ns = aborted ? $realtime : last_transfer_ns;
       end
       begin
         @(posedge apb_pclk);
@@ -50,9 +41,13 @@
       end
     join
     completed = !refused && !aborted && ended_ns < asserted_ns;
+
+    // only an answer already on the port at the first edge may still end without an error
     if (core && !aborted && ended_ns > asserted_ns) begin
-      check(ended_ns - asserted_ns <= 3.0 * APB_PERIOD,
+      check(ended_ns - asserted_ns <= 2.0 * APB_PERIOD,
             $sformatf("access to %h ended %0.1f ns after core_rst_n fell", address, ended_ns - asserted_ns));
+      check(refused || ended_ns - asserted_ns < APB_PERIOD,
+            $sformatf("access to %h waiting when core_rst_n fell ended without pslverr %0.1f ns later", address, ended_ns - asserted_ns));
     end
   endtask
 
@@ -78,6 +73,7 @@
     string label;
     real engine_start_ns;
     real engine_end_ns;
+    logic [31:0] first_hyp_cycles;
 
     label = workload ? "workload" : {"case ", case_name};
     start_group({label, " setup"});
@@ -123,6 +119,10 @@
 
       // the peak search reads 8 x 512 grid words for each hypothesis
       apb_read(REG_HYP_CYCLES, data);
+      check(p == 0 || data === first_hyp_cycles, $sformatf("HYP_CYCLES %0d in pass %0d, %0d in pass 0", data, p, first_hyp_cycles));
+      if (p == 0) begin
+        first_hyp_cycles = data;
+      end
       per_hypothesis = (measured - 4096 * hypotheses + hypotheses - 1) / hypotheses;
       $display("pass %0d: %0d hypotheses, %0d cycles from the last window sample to report 0, %0d a hypothesis, HYP_CYCLES %0d",
                p, hypotheses, measured, per_hypothesis, data);
@@ -238,6 +238,7 @@
     longint measured;
 
     start_group("reset values");
+    check_no_reports(6000, "after reset");
     check_reset_values("after reset", 1'b1);
     read_check(16'h001, ID_VALUE, "ID at byte address 1");
     read_check(16'h002, ID_VALUE, "ID at byte address 2");
@@ -348,12 +349,13 @@
     refused_access(1'b0, 16'h0ffc, 0, CAUSE_BAD_ADDRESS, "unmapped read while busy");
     refused_access(1'b1, 16'h3000, 32'($urandom), CAUSE_BAD_ADDRESS, "unmapped write while busy");
 
-    // the two causes both apply here, and the order of checks is not stated
-    apb_transfer(1'b1, CAPTURE_WINDOW, 32'($urandom), data, refused, waits, aborted);
-    check(refused, "capture write while busy not refused");
-    apb_read(REG_ERROR, data);
-    check(data == CAUSE_BUSY || data == CAUSE_BAD_ADDRESS, $sformatf("ERROR after a capture write while busy is %0d", data));
-    apb_write(REG_ERROR, 0);
+    refused_access(1'b1, CAPTURE_WINDOW + 16'(4 * $urandom_range(511)), 32'($urandom), CAUSE_BUSY, "capture write while busy");
+    foreach (read_only[i]) begin
+      refused_access(1'b1, read_only[i], 32'($urandom), CAUSE_BUSY, "read-only register write while busy");
+    end
+    read_check(REG_ID, ID_VALUE, "ID after a write while busy");
+    read_check(REG_PASS_COUNT, 1, "PASS_COUNT after a write while busy");
+    read_check(REG_HYP_CYCLES, 0, "HYP_CYCLES after a write while busy");
 
     apb_write(REG_IRQ_ENABLE, 3);
     read_check(REG_IRQ_ENABLE, 3, "IRQ_ENABLE written while busy");
@@ -397,7 +399,7 @@
     sample_enable = 1'b1;
     ready_mode = READY_LOW;
 
-    start_group("ready low deadline irq");
+    start_group("ready low until irq");
     count = first_valid_count;
     start_pass(reference_settings, 0, 5);
     wait_window(8 * 530);
@@ -458,6 +460,7 @@
 
   // core_rst_n alone
   task automatic test_core_reset();
+    int probe_words[5];
     logic [47:0] got[8];
     logic [31:0] data;
     bit refused;
@@ -469,6 +472,7 @@
     real asserted_ns;
     real ended_ns;
 
+    probe_words = '{0, 1, 2, 255, 511};
     start_group("reference pass");
     apb_write(REG_IRQ_ENABLE, 1);
     sample_gap_min = 1;
@@ -477,6 +481,21 @@
     ready_mode = READY_RANDOM;
     ready_percent = 50;
     reference_pass();
+
+    start_group("core reset while a pass waits for its window");
+    start_pass(reference_settings, 0, 400);
+    core_cycles($urandom_range(600, 100));
+    #($urandom_range(999) * core_period / 1000.0);
+    reset_pulse(1'b1, 1'b0);
+    first_access_after_reset("after a reset while a pass waits for its window");
+    sample_enable = 1'b1;
+    check_no_reports(8000, "after a reset while a pass waits for its window");
+    read_check(REG_STATUS, STATUS_IDLE, "STATUS after a reset while a pass waits for its window");
+    pause_samples();
+    check_reset_values("after a reset while a pass waits for its window", 1'b0);
+
+    // no word was being written at the reset, so the SRAM keeps the reference window
+    check_capture(0, "after a reset while a pass waited for its window");
 
     start_group("core reset during a pass");
     clear_grid(0);
@@ -490,16 +509,15 @@
     fork
       reset_pulse(1'b1, 1'b0);
       begin
-        apb_cycles(1);
         apb_transfer(1'b0, REG_STATUS, '0, data, refused, waits, aborted);
         check(refused && waits == 0 && data == 0, $sformatf("access during core_rst_n: pslverr %0d after %0d waits, data %h",
                                                             refused, waits, data));
       end
     join
     sample_during_reset = 1'b0;
-    first_access_after_core_reset("after a reset during a pass");
+    first_access_after_reset("after a reset during a pass");
     check_reset_values("after a reset during a pass", 1'b1);
-    check(first_valid_count == count && !report_valid, "reports after a reset during a pass");
+    check_no_reports(6000, "after a reset during a pass");
 
     start_group("pass after core reset");
     apb_write(REG_IRQ_ENABLE, 1);
@@ -522,9 +540,9 @@
     start_group("core reset while reports wait");
     #($urandom_range(999) * core_period / 1000.0);
     reset_pulse(1'b1, 1'b0);
-    first_access_after_core_reset("after a reset while reports wait");
-    core_cycles(100);
-    check(!report_valid && !irq && report_queue.size() == 0, "reports after a reset while reports wait");
+    first_access_after_reset("after a reset while reports wait");
+    check_no_reports(6000, "after a reset while reports wait");
+    check(!irq && report_queue.size() == 0, "reports after a reset while reports wait");
     check_reset_values("after a reset while reports wait", 1'b1);
 
     start_group("core reset during an access");
@@ -533,20 +551,31 @@
       real offset;
       offset = length * (0.2 + 0.3 * i) + $urandom_range(999) * core_period / 1000.0;
       write_with_reset(freq_address(0), 32'($urandom) | 1, offset, 1'b1, 1'b0, completed, asserted_ns, ended_ns);
-      first_access_after_core_reset($sformatf("after a reset %0.1f ns into a write", offset));
+      first_access_after_reset($sformatf("after a reset %0.1f ns into a write", offset));
       read_check(freq_address(0), 0, "FREQ0 after a reset during its write");
       core_cycles(150);
       read_check(freq_address(0), 0, "FREQ0 later, with no replay");
       read_check(REG_ERROR, 0, "ERROR after a reset during a write");
     end
-    for (int i = 0; i < 2; i++) begin
+
+    // START with the reset in every core cycle of the access; the samples that follow must not be captured
+    start_group("core reset during START");
+    for (int k = 0; k < int'((length + APB_PERIOD) / core_period) + 1; k++) begin
       real offset;
-      offset = length * (0.3 + 0.4 * i) + $urandom_range(999) * core_period / 1000.0;
+      offset = (k + $urandom_range(900, 100) / 1000.0) * core_period;
+      pause_samples();
       apb_write(REG_WINDOW_START, 32'(sample_mirror + 100));
       write_with_reset(REG_CTRL, 1, offset, 1'b1, 1'b0, completed, asserted_ns, ended_ns);
-      first_access_after_core_reset($sformatf("after a reset %0.1f ns into START", offset));
+      first_access_after_reset($sformatf("after a reset %0.1f ns into START", offset));
       read_check(REG_STATUS, STATUS_IDLE, "STATUS after a reset during START");
       read_check(REG_PASS_COUNT, 0, "PASS_COUNT after a reset during START");
+      sample_enable = 1'b1;
+      core_cycles(1300);
+      read_check(REG_STATUS, STATUS_IDLE, "STATUS after samples that follow a reset during START");
+      foreach (probe_words[i]) begin
+        read_check(CAPTURE_WINDOW + 16'(4 * probe_words[i]), capture_word(sample_memory[probe_words[i]]),
+                   "capture word after samples that follow a reset during START");
+      end
     end
 
     start_group("pass after core resets");
@@ -592,7 +621,7 @@
     wait_window(8 * 520);
     core_cycles($urandom_range(5000, 500));
     write_with_reset(REG_IRQ_ENABLE, 1, $urandom_range(999) * length / 1000.0, 1'b0, 1'b1, completed, asserted_ns, ended_ns);
-    first_access_after_apb_reset("after an apb reset during a pass");
+    first_access_after_reset("after an apb reset during a pass");
     read_check(REG_STATUS, STATUS_BUSY, "STATUS after an apb reset during a pass");
     read_check(REG_PASS_COUNT, 2, "PASS_COUNT after an apb reset during a pass");
     read_check(REG_ERROR, 0, "ERROR after an apb reset during a pass");
@@ -611,7 +640,7 @@
         reset_pulse(1'b0, 1'b1);
       end
     join
-    first_access_after_apb_reset("after an apb reset while reports wait");
+    first_access_after_reset("after an apb reset while reports wait");
     @(negedge core_clk);
     check(report_valid === 1'b1 && report_data === held && irq === 1'b1, "report port changed by an apb reset");
     read_check(REG_STATUS, STATUS_PENDING, "STATUS after an apb reset while reports wait");
@@ -633,7 +662,7 @@
       new_value = ~old_value;
       write_with_reset(freq_address(1), new_value, (i + $urandom_range(999) / 1000.0) * length / 8.0, 1'b0, 1'b1,
                        completed, asserted_ns, ended_ns);
-      first_access_after_apb_reset("after an apb reset during a write");
+      first_access_after_reset("after an apb reset during a write");
       apb_read(freq_address(1), data);
       check(data === old_value || data === new_value, $sformatf("FREQ1 is %h after a write of %h over %h was reset", data, new_value, old_value));
       check(!completed || data === new_value, "a completed write was lost");
@@ -646,6 +675,22 @@
       read_check(REG_ERROR, 0, "ERROR after an apb reset during a write");
     end
 
+    // a master that is not reset with the slave gets an error at once
+    start_group("accesses during apb_presetn");
+    fork
+      reset_pulse(1'b0, 1'b1);
+      begin
+        master_ignores_reset = 1'b1;
+        apb_transfer(1'b1, freq_address(3), ~shadow[freq_address(3)], data, refused, waits, aborted);
+        check(refused && waits == 0, $sformatf("write during apb_presetn: pslverr %0d after %0d wait cycles", refused, waits));
+        apb_transfer(1'b0, REG_ID, '0, data, refused, waits, aborted);
+        check(refused && waits == 0 && data == 0,
+              $sformatf("read during apb_presetn: pslverr %0d after %0d wait cycles, data %h", refused, waits, data));
+        master_ignores_reset = 1'b0;
+      end
+    join
+    first_access_after_reset("after apb_presetn with accesses during it");
+
     start_group("apb reset during START");
     ready_mode = READY_HIGH;
     for (int i = 0; i < 2; i++) begin
@@ -655,7 +700,7 @@
       arm_window(sample_mirror + 4, 0);
       count = first_valid_count;
       write_with_reset(REG_CTRL, 1, length * (0.1 + 0.8 * i), 1'b0, 1'b1, completed, asserted_ns, ended_ns);
-      first_access_after_apb_reset("after an apb reset during START");
+      first_access_after_reset("after an apb reset during START");
       apb_read(REG_PASS_COUNT, count_after);
       check(count_after == count_before || count_after == count_before + 1, $sformatf("PASS_COUNT went from %0d to %0d", count_before, count_after));
       read_check(REG_ERROR, 0, "ERROR after an apb reset during START");
@@ -768,12 +813,11 @@
       end
 
       if (core) begin
-        first_access_after_core_reset({"after ", kind_names[kind]});
+        first_access_after_reset({"after ", kind_names[kind]});
         check_reset_values({"after ", kind_names[kind]}, 1'b1);
-        core_cycles(100);
-        check(!report_valid && first_valid_count == count + (state == 3 ? 1 : 0), "reports after a core reset");
+        check_no_reports(6000, {"after ", kind_names[kind]});
       end else begin
-        first_access_after_apb_reset("after apb_presetn");
+        first_access_after_reset("after apb_presetn");
         apb_read(target, data);
         check(data === old_value || data === (new_value & register_mask(target)),
               $sformatf("IRQ_ENABLE is %h after a write of %h over %h was reset", data, new_value, old_value));
@@ -820,12 +864,12 @@
         offset = (k + $urandom_range(900, 100) / 1000.0) * core_period;
         write_with_reset(freq_address(2), new_value, offset, core, apb, completed, asserted_ns, ended_ns);
         if (core) begin
-          first_access_after_core_reset($sformatf("after %s %0.1f ns into a write", kind_names[kind], offset));
+          first_access_after_reset($sformatf("after %s %0.1f ns into a write", kind_names[kind], offset));
           read_check(freq_address(2), 0, "FREQ2 after a core reset");
           read_check(rot_address(2), ROT_RESET, "ROT2 after a core reset");
           read_check(REG_STATUS, STATUS_IDLE, "STATUS after a core reset");
         end else begin
-          first_access_after_apb_reset($sformatf("after apb_presetn %0.1f ns into a write", offset));
+          first_access_after_reset($sformatf("after apb_presetn %0.1f ns into a write", offset));
           apb_read(freq_address(2), data);
           check(data === old_value || data === new_value, $sformatf("FREQ2 is %h after a write of %h over %h was reset", data, new_value, old_value));
           check(!completed || data === new_value, "a completed write was lost");
@@ -844,4 +888,156 @@
     ready_mode = READY_RANDOM;
     sample_enable = 1'b1;
     repeat_reference("after the resets", 1'b1);
+  endtask
+
+  // peak search over grids written through the window; a window of zero samples adds nothing to them
+  function automatic logic [15:0] grid_energy(int h, int o, int t);
+    logic [31:0] word;
+    word = grid_init_memory[512 * h + 32 * o + t / 2];
+    return t % 2 == 0 ? word[15:0] : word[31:16];
+  endfunction
+
+  function automatic void expected_peaks(settings_t s, int pass, output logic [47:0] peaks[8]);
+    int taken_o[8];
+    int taken_t[8];
+    int entries;
+    entries = (int'(s.hyp_last[1:0]) + 1) * 1024;
+    foreach (peaks[i]) begin
+      int best;
+      int best_entry;
+      best = -1;
+      best_entry = 0;
+
+      // entries in scan order: hypothesis, then offset, then lag
+      for (int entry = 0; entry < entries; entry++) begin
+        bit eligible;
+        int o;
+        int t;
+        int energy;
+        o = (entry / 64) % 16;
+        t = entry % 64;
+        eligible = 1'b1;
+        for (int j = 0; j < i; j++) begin
+          if (o - taken_o[j] <= 1 && taken_o[j] - o <= 1 && t - taken_t[j] <= 1 && taken_t[j] - t <= 1) begin
+            eligible = 1'b0;
+          end
+        end
+        energy = int'(grid_energy(entry / 1024, o, t));
+        if (eligible && energy > best) begin
+          best = energy;
+          best_entry = entry;
+        end
+      end
+      taken_o[i] = (best_entry / 64) % 16;
+      taken_t[i] = best_entry % 64;
+      peaks[i] = {13'(pass), 3'(i), 1'b0, 2'(best_entry / 1024), 4'(taken_o[i]), 9'(int'(s.lag_base[8:0]) + taken_t[i]), 16'(best)};
+    end
+  endfunction
+
+  // eight hills whose neighbours outrank every later hill, so each kept peak must go on excluding them
+  function automatic void make_hill_grids();
+    int centre_t[8];
+    foreach (grid_init_memory[i]) begin
+      grid_init_memory[i] = {16'($urandom_range(5000)), 16'($urandom_range(5000))};
+    end
+    foreach (centre_t[k]) begin
+      centre_t[k] = k == 0 ? 0 : k == 7 ? 63 : k < 4 ? $urandom_range(28, 1) : $urandom_range(62, 35);
+    end
+    foreach (centre_t[k]) begin
+      int o;
+      o = k == 7 ? 15 : k < 4 ? 4 * k : 4 * (k - 4) + 2;
+      for (int d = -1; d <= 1; d++) begin
+        for (int e = -1; e <= 1; e++) begin
+          int h_o;
+          int h_t;
+          h_o = o + d;
+          h_t = centre_t[k] + e;
+          if (h_o >= 0 && h_o < 16 && h_t >= 0 && h_t < 64) begin
+            logic [31:0] word;
+            logic [15:0] energy;
+            energy = 16'(d == 0 && e == 0 ? 60000 - 2000 * k : 59000 - 2000 * k);
+            word = grid_init_memory[32 * h_o + h_t / 2];
+            if (h_t % 2 == 0) begin
+              word[15:0] = energy;
+            end else begin
+              word[31:16] = energy;
+            end
+            grid_init_memory[32 * h_o + h_t / 2] = word;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // energies from a few levels, so that ties are common, with peaks planted at the edges of the grid
+  function automatic void make_peak_grids(int style);
+    foreach (grid_init_memory[i]) begin
+      logic [15:0] low;
+      logic [15:0] high;
+      if (style == 2) begin
+        low = 16'($urandom);
+        high = 16'($urandom);
+      end else begin
+        low = 16'($urandom_range(7) * 1000);
+        high = 16'($urandom_range(7) * 1000);
+      end
+      grid_init_memory[i] = {high, low};
+    end
+    for (int h = 0; h < 4; h++) begin
+      int o;
+      int t;
+      o = $urandom_range(1) * 15;
+      t = $urandom_range(1) * 63;
+      grid_init_memory[512 * h + 32 * o + t / 2] = 32'hffffffff;
+      o = $urandom_range(1, 14);
+      t = $urandom_range(1, 62);
+      for (int d = -1; d <= 1; d++) begin
+        grid_init_memory[512 * h + 32 * (o + d) + t / 2] = {16'(60000 - 1000 * h), 16'(60000 - 1000 * h)};
+      end
+    end
+  endfunction
+
+  task automatic test_peaks();
+    settings_t s;
+    logic [47:0] got[8];
+    logic [47:0] expected[8];
+    longint measured;
+    int hyp_last[4];
+
+    hyp_last = '{0, 3, 1, 0};
+    start_group("peak search setup");
+    s = random_case();
+    for (int i = 0; i < 512; i++) begin
+      sample_memory[i] = '0;
+    end
+    apb_write(REG_IRQ_ENABLE, 1);
+    sample_gap_min = 1;
+    sample_gap_max = 2;
+    sample_enable = 1'b1;
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    for (int p = 0; p < 4; p++) begin
+      start_group($sformatf("peak search pass %0d", p));
+      if (p == 3) begin
+        make_hill_grids();
+      end else begin
+        make_peak_grids(p);
+      end
+      s.hyp_last = hyp_last[p];
+      s.lag_base = p == 2 ? 500 : $urandom_range(255) * 2;
+      for (int h = 0; h <= hyp_last[p]; h++) begin
+        for (int i = 0; i < 512; i++) begin
+          apb_write(grid_address(h, i), grid_init_memory[512 * h + i]);
+        end
+      end
+      run_pass(s, 0, $urandom_range(20), got, measured);
+      expected_peaks(s, p, expected);
+      compare_reports(got, expected, 8, $sformatf("pass %0d", p));
+      read_check(REG_GRID_SAT, 0, "GRID_SAT after a pass on zero samples");
+      for (int i = 0; i < 8; i++) begin
+        int word;
+        word = $urandom_range(511);
+        read_check(grid_address(hyp_last[p], word), grid_init_memory[512 * hyp_last[p] + word], "grid word after a pass on zero samples");
+      end
+    end
   endtask
