@@ -5,6 +5,7 @@ SHELL := bash
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 THREADS ?= 8
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 BUILD := build/acq
 VIEWS := $(BUILD)/views
@@ -12,7 +13,7 @@ LOGS := $(BUILD)/logs
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/acq_func.sdc constraints/acq_shift.sdc
 
-.PHONY: all flow views synth floorplan pdn place check-floorplan early ci clean
+.PHONY: all flow views synth floorplan pdn place check-floorplan early ci ci-function ci-flow picture clean
 all: flow
 flow: place
 
@@ -59,17 +60,26 @@ $(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb flow/place.tcl $(STAGE_COMMON)
 	mkdir -p $(LOGS)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/4_place.log
 
-check-floorplan: $(BUILD)/4_place.odb
+check-floorplan: $(BUILD)/4_place.odb $(BUILD)/4_1_taps.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # constraints and taps before routing
 early: $(BUILD)/4_place.odb
 	signoff run signoff/acq.toml --early $< --out build/early
 
-# checks of every landing
+# checks of every landing: the function checks and the flow run side by side
 ci:
-	signoff run signoff/acq.toml --only lock,design,bench
+	$(MAKE) -j2 ci-function ci-flow
+
+ci-function:
+	signoff run signoff/acq.toml --only lock,design,bench,mutants --out build/ci/function
+
+ci-flow:
 	$(MAKE) check-floorplan early
+
+# layout picture for the README
+picture: $(BUILD)/4_place.odb
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/4_place.def runs/layout.png
 
 clean:
 	rm -rf $(BUILD) build/early

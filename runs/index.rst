@@ -1,0 +1,24 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Slack is the worst
+setup slack at ss_100C_1v60 and hold slack at ff_n40C_1v95, with the SDC of
+the func mode (5% OCV, 10% on the SRAMs, 0.4 ns setup and 0.05 ns hold
+uncertainty) and ideal clocks, before the clock tree. Overflow is the global
+router's total. Area is the standard-cell area with taps, SRAMs excluded.
+Figures that rest on the SRAMs' typical-only timing view are estimates.
+
+==========  ============  ==========  ========  =========  ========  =====  ============  ===================
+Run         Stage         WNS (ns)    TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)    Record
+==========  ============  ==========  ========  =========  ========  =====  ============  ===================
+synth-1     synthesis     +4.23 (a)   0         +0.07 (a)  not run   --     475,377       synthesis-width
+place-1     placement     +0.192      0         +0.149     9,830     --     580,633       placement-1
+place-2     placement     +0.518      0         +0.138     not run   --     586,560       placement-1
+==========  ============  ==========  ========  =========  ========  =====  ============  ===================
+
+(a) after ``repair_design`` on the synthesized netlist, with zero wire length.
+
+``place-1`` is the first placement of the full netlist (RTL of 24 December
+before the interrupt fix), followed by a global-route estimate.
+``place-2`` is ``make flow`` from a clean checkout on the RTL of its commit.
+No run has reached detailed routing, so no DRC count exists yet.
