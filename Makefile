@@ -60,6 +60,9 @@ $(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb flow/place.tcl $(STAGE_COMMON)
 	mkdir -p $(LOGS)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/4_place.log
 
+# the placement stage writes the tapped database on its way
+$(BUILD)/4_1_taps.odb: $(BUILD)/4_place.odb ;
+
 check-floorplan: $(BUILD)/4_place.odb $(BUILD)/4_1_taps.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
