@@ -139,3 +139,38 @@ While either domain is in reset, or has not yet seen the release of either
 reset through its synchronizers, every access ends at once with
 ``apb_pslverr``, has no effect and does not write ``ERROR``. An access in the
 first one or two cycles after a reset is released is refused in this way.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one address
+or resource. Nothing else in the block is shared.
+
+==============================================  ===============================================
+Requests                                        Outcome
+==============================================  ===============================================
+APB access to an SRAM window during a pass      refused with ``BUSY``; the pass is not
+                                                disturbed
+APB register write during a pass                refused with ``BUSY``, except ``ERROR``,
+                                                ``IRQ_ENABLE``, ``IRQ_STATUS`` and ``GRID_SAT``
+``START`` while reports wait                    refused with ``REPORTS_PENDING``; the reports
+                                                and ``report_data`` are untouched
+``START`` whose window has begun                refused with ``LATE_WINDOW``
+``GRID_SAT`` clear in the cycle of a new        the flag stays set
+saturation
+``IRQ_STATUS`` clear in the cycle of a new      the status bit stays set
+event
+butterfly read and write of one bank            they never meet on one word: within a stage
+                                                every word is read and written by one
+                                                butterfly, and the 6 cycles of drain end the
+                                                writes of a stage before the next one reads
+grid read and write of the combiner             one port, reads and writes in alternate
+                                                cycles; every word is written once in an
+                                                offset, so no read meets a pending write
+tracker reads and the combiner                  never together: the search runs after the
+                                                last hypothesis
+==============================================  ===============================================
+
+The order of two APB accesses is the order of the bus, since the bridge
+takes one access at a time. The cycle tables behind the FFT and grid rows
+are in :doc:`engine`.
