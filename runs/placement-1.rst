@@ -1,8 +1,8 @@
 First placement of the full block
 =================================
 
-``make flow`` took the full netlist (90,170 cells after synthesis, ten
-SRAMs) through the floorplan, power grid and placement stages in 13.7
+``make flow`` took the full netlist (90,170 cells and 473,846 um2 after
+synthesis, ten SRAMs) through the floorplan, power grid and placement stages in 13.7
 minutes on 8 threads. The floorplan stage sized the outline from the cell
 area after scan replacement.
 
