@@ -13,7 +13,7 @@ LOGS := $(BUILD)/logs
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/acq_func.sdc constraints/acq_shift.sdc
 
-.PHONY: all flow views synth floorplan pdn place check-floorplan early ci ci-function ci-flow picture clean
+.PHONY: all flow views synth floorplan pdn place groute check-floorplan early ci ci-function ci-flow picture clean
 all: flow
 flow: place
 
@@ -59,6 +59,12 @@ $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(STAGE_COMMON)
 $(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb flow/place.tcl $(STAGE_COMMON)
 	mkdir -p $(LOGS)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/4_place.log
+
+groute: $(BUILD)/5_1_groute.odb
+
+$(BUILD)/5_1_groute.odb: $(BUILD)/4_place.odb flow/groute.tcl $(STAGE_COMMON)
+	mkdir -p $(LOGS)
+	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(LOGS)/5_1_groute.log
 
 # the placement stage writes the tapped database on its way
 $(BUILD)/4_1_taps.odb: $(BUILD)/4_place.odb ;

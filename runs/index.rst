@@ -14,6 +14,9 @@ Run         Stage         WNS (ns)    TNS (ns)  Hold (ns)  Overflow  DRC    Area
 synth-1     synthesis     +4.23 (a)   0         +0.07 (a)  not run   --     475,377       synthesis-width
 place-1     placement     +0.192      0         +0.149     9,830     --     580,633       placement-1
 place-2     placement     +0.518      0         +0.138     not run   --     586,560       placement-1
+groute-1    global route  -6.81       n/r       +0.152     11,868    --     586,560       congestion-1
+groute-2    global route  -4.84       n/r       +0.152     8,171     --     n/r           congestion-1
+groute-3    global route  -2.41       n/r       +0.155     9,587     --     n/r           congestion-1
 ==========  ============  ==========  ========  =========  ========  =====  ============  ===================
 
 (a) after ``repair_design`` on the synthesized netlist, with zero wire length.
@@ -21,4 +24,7 @@ place-2     placement     +0.518      0         +0.138     not run   --     586,
 ``place-1`` is the first placement of the full netlist (RTL of 24 December
 before the interrupt fix), followed by a global-route estimate.
 ``place-2`` is ``make flow`` from a clean checkout on the RTL of its commit.
-No run has reached detailed routing, so no DRC count exists yet.
+``groute-1`` is ``place-2`` routed globally by ``flow/groute.tcl``;
+``groute-2`` and ``groute-3`` are trial placements of the same netlist
+whose scripts were not adopted (n/r: not recorded). No run has reached
+detailed routing, so no DRC count exists yet.
