@@ -241,12 +241,14 @@ total                                                        45,304
 ===========================================================  =======
 
 ``HYP_CYCLES`` shows the count of the last hypothesis, from the first capture
-read of its load to the last grid write of its offset 15. The specification's
-limit is 47,250. A pass also spends the capture (512 valid samples from the
-window start, about 80,000 cycles at 480 ksps) and the peak search
-(8 scans of 512 grid words for each hypothesis, plus a few cycles each).
-Four hypotheses take about 181,000 cycles after the capture, well inside the
-750,000 cycles of the NPSS period.
+read of its load to the end of the combine tail of its offset 15, so it
+reads 45,304. The last grid write falls a little earlier, between cycles
+45,109 and 45,301, as ``LAG_BASE`` moves the lags in the last stage. The
+specification's limit is 47,250. A pass also spends the capture (512 valid
+samples from the window start, about 80,000 cycles at 480 ksps) and the
+peak search (4,096 cycles for each hypothesis and 22 more, 16,406 for
+four). Four hypotheses take about 198,000 cycles after the capture, well
+inside the 750,000 cycles of the NPSS period.
 
 Butterfly pipeline
 ~~~~~~~~~~~~~~~~~~
