@@ -81,7 +81,7 @@ ci:
 	$(MAKE) -j2 ci-function ci-flow
 
 ci-function:
-	signoff run signoff/acq.toml --only lock,design,bench,mutants --out build/ci/function
+	signoff run signoff/acq.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
 ci-flow:
 	$(MAKE) check-floorplan early

@@ -267,21 +267,21 @@ the same cycle leave the flag set.
 SRAM ports by phase
 -------------------
 
-===============  ===========================  ===========================
-SRAM port        Busy                         Idle
-===============  ===========================  ===========================
+===============  ============================  ===========================
+SRAM port        Busy                          Idle
+===============  ============================  ===========================
 capture 0        ``acq_capture`` writes while  host (``host_sel`` 0)
                  the capture is armed; load
                  reads otherwise
-bank0, bank1 0   load, butterfly and fused    not used
+bank0, bank1 0   load, butterfly and fused     not used
                  stage writes
-bank0, bank1 1   butterfly and copy reads     not used
-spectrum 0       copy writes, product reads   not used
-replica A, B 0   product reads                host (``host_sel`` 1, 2)
-grid0-3 0        combiner while a hypothesis  host (``host_sel`` 4 to 7)
+bank0, bank1 1   butterfly and copy reads      not used
+spectrum 0       copy writes, product reads    not used
+replica A, B 0   product reads                 host (``host_sel`` 1, 2)
+grid0-3 0        combiner while a hypothesis   host (``host_sel`` 4 to 7)
                  runs, tracker reads after
                  ``track_start``
-===============  ===========================  ===========================
+===============  ============================  ===========================
 
 A port whose owner targets another SRAM sees zeros on its address and write
 data (grids, capture and replica data) or the held registers of the last

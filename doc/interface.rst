@@ -56,34 +56,34 @@ Registers
 Byte addresses on ``apb_paddr``. Unlisted bits read 0 and ignore writes.
 Reset values are 0 unless given.
 
-======  ==============  ======  =================================================
-Offset  Name            Access  Fields
-======  ==============  ======  =================================================
-0x000   ``ID``          RO      0x00AC0001
-0x004   ``CTRL``        WO      bit 0 ``START``: write 1 to start a pass
-0x008   ``STATUS``      RO      bit 0 ``BUSY``, bit 1 ``REPORTS_PENDING``,
-                                bit 2 ``CORE_READY`` (always 1 when read)
-0x00C   ``ERROR``       RW      bits 2:0 cause of the last refused access;
-                                any write clears it
-0x010   ``IRQ_ENABLE``  RW      bit 0 ``REPORTS``, bit 1 ``ACCEPTED``
-0x014   ``IRQ_STATUS``  W1C     bit 0 ``REPORTS``: first report of a pass shown;
-                                bit 1 ``ACCEPTED``: all eight taken
-0x018   ``GRID_SAT``    W1C     bits 3:0, saturation flag of grid 0 to 3
-0x01C   ``HYP_LAST``    RW      bits 1:0, hypotheses of a pass minus one
-0x020   ``WINDOW_START``RW      bits 31:0, count of the first window sample
-0x024   ``SAMPLE_COUNT``RO      bits 31:0, valid samples since core reset
-0x028   ``OFFSET_STEP`` RW      bits 8:0
-0x02C   ``LAG_BASE``    RW      bits 8:1 (bit 0 reads 0)
-0x030   ``ENERGY_SHIFT``RW      bits 4:0
-0x034   ``PASS_COUNT``  RO      bits 12:0, accepted starts since core reset
-0x038   ``HYP_CYCLES``  RO      cycles of the last completed hypothesis
-0x040   ``FREQ0``       RW      bits 31:0; ``FREQ1`` to ``FREQ3`` at 0x050,
-                                0x060, 0x070
-0x044   ``RATE0``       RW      bits 31:0; ``RATE1`` to ``RATE3`` at 0x054,
-                                0x064, 0x074
-0x048   ``ROT0``        RW      ``{re[15:0], im[15:0]}``; reset 0x7FFF0000;
-                                ``ROT1`` to ``ROT3`` at 0x058, 0x068, 0x078
-======  ==============  ======  =================================================
+======  ================  ======  =================================================
+Offset  Name              Access  Fields
+======  ================  ======  =================================================
+0x000   ``ID``            RO      0x00AC0001
+0x004   ``CTRL``          WO      bit 0 ``START``: write 1 to start a pass
+0x008   ``STATUS``        RO      bit 0 ``BUSY``, bit 1 ``REPORTS_PENDING``,
+                                  bit 2 ``CORE_READY`` (always 1 when read)
+0x00C   ``ERROR``         RW      bits 2:0 cause of the last refused access;
+                                  any write clears it
+0x010   ``IRQ_ENABLE``    RW      bit 0 ``REPORTS``, bit 1 ``ACCEPTED``
+0x014   ``IRQ_STATUS``    W1C     bit 0 ``REPORTS``: first report of a pass shown;
+                                  bit 1 ``ACCEPTED``: all eight taken
+0x018   ``GRID_SAT``      W1C     bits 3:0, saturation flag of grid 0 to 3
+0x01C   ``HYP_LAST``      RW      bits 1:0, hypotheses of a pass minus one
+0x020   ``WINDOW_START``  RW      bits 31:0, count of the first window sample
+0x024   ``SAMPLE_COUNT``  RO      bits 31:0, valid samples since core reset
+0x028   ``OFFSET_STEP``   RW      bits 8:0
+0x02C   ``LAG_BASE``      RW      bits 8:1 (bit 0 reads 0)
+0x030   ``ENERGY_SHIFT``  RW      bits 4:0
+0x034   ``PASS_COUNT``    RO      bits 12:0, accepted starts since core reset
+0x038   ``HYP_CYCLES``    RO      cycles of the last completed hypothesis
+0x040   ``FREQ0``         RW      bits 31:0; ``FREQ1`` to ``FREQ3`` at 0x050,
+                                  0x060, 0x070
+0x044   ``RATE0``         RW      bits 31:0; ``RATE1`` to ``RATE3`` at 0x054,
+                                  0x064, 0x074
+0x048   ``ROT0``          RW      ``{re[15:0], im[15:0]}``; reset 0x7FFF0000;
+                                  ``ROT1`` to ``ROT3`` at 0x058, 0x068, 0x078
+======  ================  ======  =================================================
 
 ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. The interrupt
 ``REPORTS`` is set in the cycle in which report 0 of a pass becomes valid,

@@ -33,16 +33,16 @@ density of 0.56 that it reports itself.
 Trials
 ------
 
-==========  ==============================================  =======  =========  =========
-Run         Change                                          Crossing Overflow   WNS (ns)
-==========  ==============================================  =======  =========  =========
-groute-1    flow as committed                               440      11,868     -6.81
-groute-2    lower channel's share of the channel height     445      8,171      -4.84
+==========  ==============================================  ========  =========  =========
+Run         Change                                          Crossing  Overflow   WNS (ns)
+==========  ==============================================  ========  =========  =========
+groute-1    flow as committed                               440       11,868     -6.81
+groute-2    lower channel's share of the channel height     445       8,171      -4.84
             0.55 to 0.69, one tie cell a load, synthesis
             buffers removed
-groute-3    groute-2 and cells moved to their unit's        352      9,587      -2.41
+groute-3    groute-2 and cells moved to their unit's        352       9,587      -2.41
             channel before timing-driven placement
-==========  ==============================================  =======  =========  =========
+==========  ==============================================  ========  =========  =========
 
 In ``groute-3`` the units landed on their planned sides and the crossings
 fell to 352, but the upper channel, only 102 um of rows at a share of 0.69,
