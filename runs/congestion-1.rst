@@ -51,14 +51,45 @@ Region-based derating that left the gaps less derated broke the router's
 capacities (GRT-0113), an inclusive placement region was ignored, and an
 exclusive fence held its cells while the rest did not converge.
 
+Third trial
+-----------
+
+The next run combined a lower-channel share of 0.61 (upper channel 130 um
+of rows), the units seeded in their planned channels, a placement density
+of 0.69 and one tie cell a load. It was made twice, once with the 64 flops
+of the FFT write register held in the upper channel during timing-driven
+placement (``groute-4``) and once with them free (``groute-5``).
+
+==========  ========  =====================================  ========  ================
+Run         Crossing  Overflow met1 / met2 / met3 / met4     Total     WNS placed / GR
+==========  ========  =====================================  ========  ================
+groute-4    285       5,049 / 6,808 / 628 / 482              12,967    +0.254 / -6.53
+groute-5    300       419 / 1,698 / 230 / 92                 2,439     +0.107 / -3.54
+==========  ========  =====================================  ========  ================
+
+Held in the upper channel, the write register settled above bank0, and its
+64 nets dropped straight over bank0 to the port 0 pins, so the overflow
+rose. It saved 15 crossings, not the 60 estimated. Left free, the register
+stayed beside the banks and the overflow fell to 2,439. Of that, 1,643 still
+lies over the middle row, mostly over bank1 and grid3, and 447 is in the
+upper channel. The worst path after global route runs from the twiddle
+register into the butterfly multiplier. The global placer still diverged at
+0.69 and fell back to its best snapshot (GPL-0324), with an overflow of
+0.13 in ``groute-5``.
+
+A first attempt stopped in global route with GRT-0029: placement repair had
+inserted a ``sky130_fd_sc_hd__probe_p_8``, whose pins the router can't
+reach. The committed placement holds no probe or ``lpflow`` cell, but the
+flow doesn't exclude them. They go on the dont-use list in the next change
+of ``flow/common.tcl``.
+
 Conclusion and next step
 ------------------------
 
 Even with every unit on its side about 350 crossings are built into the
-plan, near the 430 tracks there are. The next run combines a share of
-about 0.61 with the units placed by channel and a placement density near
-the placer's feasible 0.69, and moves the FFT write register to the upper
-channel as the plan intends, which removes about 60 crossings (the A
-operand, the twiddles and the lags). If that does not clear the overflow,
-the plan's fallback, the banks turned by 90 degrees, is taken to the design
-review. Detailed routing waits for a global route without overflow.
+plan, near the 430 tracks there are. The settings of ``groute-5`` cut the
+overflow to a fifth, but not to zero, and its slack after global route is
+-3.54 ns. The next step is either the write register held at a gap rather
+than above a bank, or the plan's fallback, the banks turned by 90 degrees,
+which goes to the design review first. The scripts of ``groute-5`` are not
+adopted yet. Detailed routing waits for a global route without overflow.

@@ -17,6 +17,8 @@ place-2     placement     +0.518      0         +0.138     not run   --     586,
 groute-1    global route  -6.81       n/r       +0.152     11,868    --     586,560       congestion-1
 groute-2    global route  -4.84       n/r       +0.152     8,171     --     n/r           congestion-1
 groute-3    global route  -2.41       n/r       +0.155     9,587     --     n/r           congestion-1
+groute-4    global route  -6.53       n/r       +0.154     12,967    --     n/r           congestion-1
+groute-5    global route  -3.54       n/r       +0.154     2,439     --     n/r           congestion-1
 ==========  ============  ==========  ========  =========  ========  =====  ============  ===================
 
 (a) after ``repair_design`` on the synthesized netlist, with zero wire length.
@@ -25,6 +27,6 @@ groute-3    global route  -2.41       n/r       +0.155     9,587     --     n/r 
 before the interrupt fix), followed by a global-route estimate.
 ``place-2`` is ``make flow`` from a clean checkout on the RTL of its commit.
 ``groute-1`` is ``place-2`` routed globally by ``flow/groute.tcl``;
-``groute-2`` and ``groute-3`` are trial placements of the same netlist
+``groute-2`` to ``groute-5`` are trial placements of the same netlist
 whose scripts were not adopted (n/r: not recorded). No run has reached
 detailed routing, so no DRC count exists yet.
