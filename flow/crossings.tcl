@@ -35,14 +35,16 @@ if {[$core xMax] - $edge >= 20 * $dbu} {
 }
 
 # A passage carries about 1.9 vertical tracks a micron (met2 at 0.46 um and
-# met4 at 0.92 um) before the router's 20% derating. Crossings may take 60%
-# of that, since the side pins of the middle row and the power straps need
-# the rest.
-set crossing_share 0.6
+# met4 at 0.92 um) before the router's 20% derating, less 3 um at each SRAM
+# edge, where the SRAMs' obstructions reach into the first global-route
+# tile. Crossings may take 80% of that, since the side pins of the middle
+# row need the rest. At 60% the passages ran over their share by up to half
+# in run groute-11 and the excess was placed over its share anyway.
+set crossing_share 0.8
 set index 0
 foreach passage $passages {
   lassign $passage left right
-  set width [expr {double($right - $left) / $dbu}]
+  set width [expr {double($right - $left) / $dbu - 6.0}]
   set capacity($index) [expr {int($width * (1.0 / 0.46 + 1.0 / 0.92) * 0.8 * $crossing_share)}]
   if {![info exists load($index)]} {
     set load($index) 0

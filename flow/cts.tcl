@@ -180,6 +180,8 @@ foreach port {core_clk apb_pclk} {
 }
 
 # legal placement of the tree
+source flow/settle.tcl
+settle_middle_row
 detailed_placement
 
 set_propagated_clock [all_clocks]
@@ -353,6 +355,7 @@ repair_timing -setup
 repair_timing -hold -hold_margin 0.05
 set repair_count [expr {[llength [$block getInsts]] - $instance_count}]
 
+settle_middle_row
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -152,13 +152,15 @@ set north_top [tile_line $core_top floor]
 set south_left 290.0
 
 # The lower channel carries the NCO, the spectral multiplier with the fused
-# first inverse stage, the capture write and the FFT write side, and gets
-# 57% of the row height of both channels, which gives both channels about
-# the same density of cells. The upper channel has the FFT read side,
-# twiddles and combiner, and the tracker's room east of the north row. At
-# 61% the upper channel was 0.60 full and its wires spilled over the north
-# row, and at 55% the lower channel's datapaths spread over the middle row.
-set lower_share 0.57
+# first inverse stage, the capture write and the FFT write side. The upper
+# channel has the FFT read side, twiddles, combiner and the grids' buses,
+# and the tracker's room east of the north row. The channels' share of the
+# row height follows their wires, not their cells. After the tree of run
+# cts-1 (lower share 0.57), up to 567 nets crossed a vertical cut through
+# the upper channel and 592 through the lower one, which has 1.45 times the
+# height, and the upper channel's wires spilled over the north row. Both
+# channels therefore get the same height.
+set lower_share 0.50
 set channels [expr {$north_top - $sram_height - $south_top - $sram_height - 4 * $halo}]
 set middle_bottom [expr {$south_top + 2 * $halo + $lower_share * $channels}]
 set middle_top [tile_line [expr {$middle_bottom + $sram_height}] round]

@@ -36,19 +36,21 @@ source flow/scan.tcl
 # Ports are buffered ahead of the crossings, so that a crossing starts at
 # the port's buffer.
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
+source flow/settle.tcl
+settle_middle_row
 source flow/crossings.tcl
 write_db $build_dir/4_2_global.odb
 
 # electrical repair
-# Repair puts buffers on the straight route of a long net, over the SRAMs
-# too, and legalization then moves them to either side of the middle row.
-# The crossings are therefore planned once more after a first legalization,
-# for the nets that repair made.
+# The crossings are planned once more after a first legalization, for any
+# net that repair made with pins on both sides.
 estimate_parasitics -placement
 repair_design
+settle_middle_row
 detailed_placement
 source flow/crossings.tcl
 repair_design
+settle_middle_row
 hold_crossing_buffers
 write_db $build_dir/4_3_repair.odb
 

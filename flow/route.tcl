@@ -2,12 +2,11 @@ source flow/common.tcl
 load_design $build_dir/6_1_groute.odb
 set_propagated_clock [all_clocks]
 
-# detailed route on met1 to met4
+# detailed route on met1 to met4 (the signal layers of the design load)
 # The global route still overflows, so the router stops after eight
 # iterations, which bounds the run at this size. What it leaves is in the
 # DRC report and in the routing check of sign-off.
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
-  -output_drc $report_dir/6_2_route_drc.rpt -verbose 1 -drc_report_iter_step 2 \
+detailed_route -output_drc $report_dir/6_2_route_drc.rpt -verbose 1 -drc_report_iter_step 2 \
   -droute_end_iter 8
 write_db $build_dir/6_2_route.odb
 

@@ -2,10 +2,14 @@ include = ["signoff/acq.limits.toml", "signoff/acq.power.toml"]
 design = "design.json"
 patience = 4
 
+# the build folder of the flow, another for a trial (-D build=...)
+[vars]
+build = "build/acq"
+
 [files]
-synth = "build/acq/1_synth.v"
-odb = "build/acq/6_final.odb"
-gds = "build/acq/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -55,11 +59,11 @@ reason = "scan_mode bypasses the reset synchronizers, so the reset ports drive t
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/acq/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/acq/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name = [
