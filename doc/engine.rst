@@ -14,7 +14,8 @@ Module                            Function
 ``acq_nco``                       phase accumulator, sine lookup, de-chirp
                                   multiply, bit-reversed bank writes
 ``acq_fft``                       butterfly addressing, twiddle lookup, bank
-                                  port 1 reads, write-back, spectrum copy
+                                  port 1 reads, write-back, spectrum copy on
+                                  bank port 0
 ``acq_fft_butterfly``             operand swap, twiddle multiply, add, halve
                                   and saturate
 ``acq_specmul``                   spectral multiply and the fused first
@@ -229,8 +230,12 @@ Cycle  Action
 5      bank port 0 write request
 =====  =====================================================================
 
-The copy reads position k on port 1 of bank ``parity(k)`` in cycle 0 and
-writes spectrum word k in cycle 2. The spectrum write data come from the
+The copy reads position k on port 0 of bank ``parity(k)`` in cycle 0 and
+writes spectrum word k in cycle 2. Port 0 is used because its pins face the
+spectrum SRAM across the lower channel, so the copied data do not cross the
+middle SRAM row. The last write-back of forward stage 9 is requested in
+cycle 2,868 and the first copy read in cycle 2,870, so the two uses of
+port 0 never meet. The spectrum write data come from the
 bank wrapper's read register through an AND-OR select that is zero outside
 the copy, so the spectrum data pins stay still while the FFT runs.
 
@@ -274,8 +279,8 @@ capture 0        ``acq_capture`` writes while  host (``host_sel`` 0)
                  the capture is armed; load
                  reads otherwise
 bank0, bank1 0   load, butterfly and fused     not used
-                 stage writes
-bank0, bank1 1   butterfly and copy reads      not used
+                 stage writes, copy reads
+bank0, bank1 1   butterfly reads               not used
 spectrum 0       copy writes, product reads    not used
 replica A, B 0   product reads                 host (``host_sel`` 1, 2)
 grid0-3 0        combiner while a hypothesis   host (``host_sel`` 4 to 7)

@@ -94,10 +94,10 @@ SRAM       Orient  Lower left (um)              Upper right (um)
 grid0      R0      (10.12, 1,260.96)            (693.22, 1,677.50)
 grid1      R0      (733.22, 1,260.96)           (1,416.32, 1,677.50)
 grid2      R0      (1,456.32, 1,260.96)         (2,139.42, 1,677.50)
-capture    R0      (10.12, 674.46)              (693.22, 1,091.00)
-bank0      R0      (733.22, 693.50)             (1,213.00, 1,091.00)
-bank1      R0      (1,253.00, 693.50)           (1,732.78, 1,091.00)
-grid3      MX      (1,772.78, 674.46)           (2,455.88, 1,091.00)
+capture    R0      (10.12, 639.96)              (693.22, 1,056.50)
+bank0      R0      (733.22, 659.00)             (1,213.00, 1,056.50)
+bank1      R0      (1,253.00, 659.00)           (1,732.78, 1,056.50)
+grid3      MX      (1,772.78, 639.96)           (2,455.88, 1,056.50)
 spectrum   MX      (290.00, 12.06)              (973.10, 428.60)
 replica A  MX      (1,013.10, 12.06)            (1,696.20, 428.60)
 replica B  MX      (1,736.20, 12.06)            (2,419.30, 428.60)
@@ -110,16 +110,18 @@ The lower channel holds the sample input registers, the capture write, the
 NCO, the spectral multiplier with the fused first inverse stage, the
 spectrum copy and the write side of the FFT. The upper channel holds the
 read side and datapath of the FFT, the twiddle table, the combiner and the
-tracker, and it continues into the room east of the north row. The lower
-channel has sixteen of the design's multipliers (NCO and spectral
-multiplier) and the upper channel six (butterfly and the combiner's
-squares), and the lower channel gets 57% of the row height of the two
-channels, at which both channels are about equally full (0.54 after
-placement). At 61% the upper channel was 0.60 full and its wires spilled
-over the north row (``runs/congestion-2.rst``). The middle row stands where that share puts it, moved to the
-nearest tile line. The middle row ends 67.68 um short of the core's east
-edge, and the rows east of grid3's halo join the two channels at the APB
-end. Every row under a halo and every row narrower than 14 um is removed.
+tracker, and it continues into the room east of the north row. The height of the
+channels is set by their wires rather than their cells. With the tree of
+run ``cts-1`` in a lower channel of 246 um and an upper one of 170 um, up
+to 592 and 567 nets crossed a vertical cut through them, against about 710
+and 490 tracks after derating, and the upper channel's wires spilled over
+the north row (``runs/congestion-3.rst``). The two channels therefore have
+the same height: 211 um below the middle row and 204 um above it, between
+the SRAM edges. In run ``place-5`` the upper channel's rows are then 0.58
+full, the lower channel's 0.50 and the room east of the north row 0.34.
+The middle row stands where that share puts it, moved to the nearest tile
+line. It ends 67.68 um short of the core's east edge, and the rows east of
+grid3's halo join the two channels at the APB end. Every row under a halo and every row narrower than 14 um is removed.
 
 The netlist is flat, so the placer knows no units and would cut a
 datapath wherever its spreading put it. ``flow/channels.tcl`` therefore
@@ -142,24 +144,29 @@ by two buffers, one at each end of a passage and in one column, so that
 the wire between them is a straight two-pin net down the passage that
 repair leaves alone. A net takes the passage with the least sideways wire
 for both of its halves that has room. A passage carries about 1.9 vertical
-tracks a micron on met2 and met4, and crossings may take 60% of them after
-the router's derating of 20%, since the side pins of the middle row and
-the met4 straps need the rest.
+tracks a micron on met2 and met4. Crossings may take 80% of them after the
+router's derating of 20%, less 3 um next to each SRAM edge, where the
+SRAMs' obstructions reach into the first tile, since the side pins of the
+middle row need the rest. Repair and the tree builder put buffers over the
+middle row too, and ``flow/settle.tcl`` moves each such cell to the
+channel where more of its nets' pins lie before it is legalized, so that
+repair makes no new crossing.
 
 =====================  ======================  =========  ==========================
-Passage                x (um)                  Crossings  Of them in run ``place-3``
+Passage                x (um)                  Crossings  Of them in run ``place-6``
 =====================  ======================  =========  ==========================
-capture to bank0       693.22 to 733.22        62         62
-bank0 to bank1         1,213.00 to 1,253.00    62         62
-bank1 to grid3         1,732.78 to 1,772.78    62         62
-east of grid3          2,455.88 to 2,523.56    105        94
+capture to bank0       693.22 to 733.22        70         70
+bank0 to bank1         1,213.00 to 1,253.00    70         70
+bank1 to grid3         1,732.78 to 1,772.78    70         70
+east of grid3          2,455.88 to 2,523.56    128        123
 =====================  ======================  =========  ==========================
 
 The FFT write-back, the banks' port 1 address bits on their bottom edges,
-the spectrum copy, the combiner's lags, the scan enable and the settings
-from the registers cross. The global route of the placed design still
-overflows in the upper channel and over the north row, where the crossing
-wires run along the channel to their passage (``runs/congestion-2.rst``).
+the host accesses of the capture and replica SRAMs, the combiner's lags,
+the scan enable and the settings from the registers cross. The spectrum
+copy reads the banks on port 0, beside the spectrum SRAM, so that it does
+not cross. The global route still overflows over the middle row, where the
+passages carry more crossings than fit (``runs/congestion-3.rst``).
 
 Scan chains
 -----------

@@ -302,8 +302,8 @@ SRAM ports by phase:
 SRAM             port 0                           port 1
 ===============  ===============================  ============================
 capture          capture write, load read, APB    tied off
-bank0, bank1     load, butterfly and fused        butterfly read, copy read
-                 stage writes
+bank0, bank1     load, butterfly and fused        butterfly read
+                 stage writes, copy read
 spectrum         copy write, multiply read        tied off
 replica A, B     multiply read, APB               tied off
 grid0 to grid3   combiner read-modify-write,      tied off

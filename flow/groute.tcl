@@ -27,18 +27,10 @@ global_route -allow_congestion -verbose -congestion_iterations 20 \
 # buffer), with 3,450 hold endpoints open.
 
 # antennas
-# The SRAMs' pins carry an antenna gate area in the flow's copy of their
-# LEF, so their nets are repaired too.
-# Diodes join the passage wires too, so those wires are freed here, and
-# the passage buffers are held instead.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match "crossing_*" [$inst getName]]} {
-    $inst setDoNotTouch 1
-    [[$inst findITerm X] getNet] setDoNotTouch 0
-  }
-}
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
+# Antenna repair is left out while the route overflows. After groute-11 it
+# inserted 3,271 diodes and then rerouted 18,779 nets on one thread for
+# over 40 minutes without ending. The antennas are reported after detailed
+# routing instead.
 write_db $build_dir/6_1_groute.odb
 
 # report

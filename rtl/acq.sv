@@ -110,6 +110,7 @@ module acq #(
   logic [1:0][31:0] bank_p0_wdata;
   logic [1:0]       bank_p1_en;
   logic [1:0][7:0]  bank_p1_addr;
+  logic [1:0][31:0] bank_p0_rdata;
   logic [1:0][31:0] bank_p1_rdata;
 
   // outputs of tied-off ports, and inputs kept for scan stitching
@@ -120,7 +121,6 @@ module acq #(
   logic [31:0]      replica_a_p1_rdata;
   logic [31:0]      replica_b_p1_rdata;
   logic [3:0][31:0] grid_p1_rdata;
-  logic [1:0][31:0] bank_p0_rdata;
   logic [7:0]       scan_input;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -311,6 +311,7 @@ module acq #(
     .bank_p0_we           (bank_p0_we),
     .bank_p0_addr         (bank_p0_addr),
     .bank_p0_wdata        (bank_p0_wdata),
+    .bank_p0_rdata        (bank_p0_rdata),
     .bank_p1_en           (bank_p1_en),
     .bank_p1_addr         (bank_p1_addr),
     .bank_p1_rdata        (bank_p1_rdata)

@@ -81,6 +81,7 @@ module acq_engine #(
   output logic [1:0]        bank_p0_we,
   output logic [1:0][7:0]   bank_p0_addr,
   output logic [1:0][31:0]  bank_p0_wdata,
+  input  logic [1:0][31:0]  bank_p0_rdata,
   output logic [1:0]        bank_p1_en,
   output logic [1:0][7:0]   bank_p1_addr,
   input  logic [1:0][31:0]  bank_p1_rdata
@@ -111,6 +112,7 @@ module acq_engine #(
   logic [1:0][31:0] nco_bank_wdata;
 
   logic [1:0]       fft_bank_en;
+  logic [1:0]       fft_bank_we;
   logic [1:0][7:0]  fft_bank_addr;
   logic [1:0][31:0] fft_bank_wdata;
   logic             copy_en;
@@ -203,8 +205,10 @@ module acq_engine #(
     .copy_issue      (copy_issue),
     .copy_index      (index),
     .bank_p0_en      (fft_bank_en),
+    .bank_p0_we      (fft_bank_we),
     .bank_p0_addr    (fft_bank_addr),
     .bank_p0_wdata   (fft_bank_wdata),
+    .bank_p0_rdata   (bank_p0_rdata),
     .bank_p1_en      (bank_p1_en),
     .bank_p1_addr    (bank_p1_addr),
     .bank_p1_rdata   (bank_p1_rdata),
@@ -327,7 +331,7 @@ module acq_engine #(
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       bank_p0_en[bank] = nco_bank_en[bank] | fft_bank_en[bank] | product_bank_en;
-      bank_p0_we[bank] = bank_p0_en[bank];
+      bank_p0_we[bank] = nco_bank_en[bank] | (fft_bank_en[bank] & fft_bank_we[bank]) | product_bank_en;
       case (writer)
         WRITER_NCO: begin
           bank_p0_addr[bank]  = nco_bank_addr[bank];
@@ -347,8 +351,8 @@ module acq_engine #(
 
 `ifndef SYNTHESIS
   // no port 1 read meets a port 0 write to the same word of a bank
-  assert property (@(posedge clk) !(bank_p0_en[0] && bank_p1_en[0] && bank_p0_addr[0] == bank_p1_addr[0]));
-  assert property (@(posedge clk) !(bank_p0_en[1] && bank_p1_en[1] && bank_p0_addr[1] == bank_p1_addr[1]));
+  assert property (@(posedge clk) !(bank_p0_we[0] && bank_p1_en[0] && bank_p0_addr[0] == bank_p1_addr[0]));
+  assert property (@(posedge clk) !(bank_p0_we[1] && bank_p1_en[1] && bank_p0_addr[1] == bank_p1_addr[1]));
 
   // one writer of the banks at a time
   assert property (@(posedge clk) $onehot0({|nco_bank_en, |fft_bank_en, product_bank_en}));

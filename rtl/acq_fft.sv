@@ -15,8 +15,10 @@ module acq_fft #(
 
   // banks
   output logic [1:0]       bank_p0_en,
+  output logic [1:0]       bank_p0_we,
   output logic [1:0][7:0]  bank_p0_addr,
   output logic [1:0][31:0] bank_p0_wdata,
+  input  logic [1:0][31:0] bank_p0_rdata,
   output logic [1:0]       bank_p1_en,
   output logic [1:0][7:0]  bank_p1_addr,
   input  logic [1:0][31:0] bank_p1_rdata,
@@ -84,7 +86,7 @@ module acq_fft #(
   assign issue_swap = ^butterfly_index;
   assign issue_bank = ^copy_index;
 
-  // read requests on port 1
+  // butterfly reads on port 1
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       bank_p1_en   <= '0;
@@ -94,9 +96,6 @@ module acq_fft #(
         bank_p1_en      <= 2'b11;
         bank_p1_addr[0] <= bank_word(butterfly_index, stage, issue_swap);
         bank_p1_addr[1] <= bank_word(butterfly_index, stage, !issue_swap);
-      end else if (copy_issue) begin
-        bank_p1_en                  <= issue_bank ? 2'b10 : 2'b01;
-        bank_p1_addr[issue_bank]    <= copy_index[8:1];
       end else begin
         bank_p1_en <= 2'b00;
       end
@@ -144,7 +143,11 @@ module acq_fft #(
     .lower_im  (lower_im)
   );
 
-  // write-back on port 0
+  // write-back and copy reads on port 0
+  // The copy reads port 0, whose pins face the spectrum SRAM across the
+  // lower channel, so that its data need not cross the middle SRAM row.
+  // The last write-back of the forward transform precedes the first copy
+  // read, so the two never meet.
   assign upper_word = {{(16-WIDTH){upper_re[WIDTH-1]}}, upper_re, {(16-WIDTH){upper_im[WIDTH-1]}}, upper_im};
   assign lower_word = {{(16-WIDTH){lower_re[WIDTH-1]}}, lower_re, {(16-WIDTH){lower_im[WIDTH-1]}}, lower_im};
   assign write_swap = ^write_index;
@@ -152,14 +155,22 @@ module acq_fft #(
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       bank_p0_en   <= '0;
+      bank_p0_we   <= '0;
       bank_p0_addr <= '0;
       write_index  <= '0;
     end else begin
-      bank_p0_en <= {2{butterfly_valid[4]}};
       if (butterfly_valid[4]) begin
+        bank_p0_en      <= 2'b11;
+        bank_p0_we      <= 2'b11;
         bank_p0_addr[0] <= bank_word(write_index, stage, write_swap);
         bank_p0_addr[1] <= bank_word(write_index, stage, !write_swap);
         write_index     <= write_index + 8'd1;
+      end else if (copy_issue) begin
+        bank_p0_en               <= issue_bank ? 2'b10 : 2'b01;
+        bank_p0_we               <= 2'b00;
+        bank_p0_addr[issue_bank] <= copy_index[8:1];
+      end else begin
+        bank_p0_en <= 2'b00;
       end
     end
   end
@@ -174,7 +185,7 @@ module acq_fft #(
   assign lag_valid = butterfly_valid[4] & inverse & (stage == 4'd9);
   assign lag_index = write_index;
 
-  // spectrum copy: read on port 1, write two cycles later
+  // spectrum copy: read on port 0, write two cycles later
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       copy_valid    <= '0;
@@ -201,6 +212,6 @@ module acq_fft #(
   end
 
   // read data go straight to the spectrum; the select is zero outside the copy
-  assign spectrum_wdata = ({32{copy_select[1]}} & bank_p1_rdata[1]) | ({32{copy_select[0]}} & bank_p1_rdata[0]);
+  assign spectrum_wdata = ({32{copy_select[1]}} & bank_p0_rdata[1]) | ({32{copy_select[0]}} & bank_p0_rdata[0]);
 
 endmodule

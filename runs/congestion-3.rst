@@ -85,6 +85,44 @@ scan chains                                        12
 other                                              about 87
 =================================================  =========
 
+Spectrum copy on port 0
+-----------------------
+
+The spectrum copy read the banks on port 1, whose pins face the upper
+channel, and its 32 data bits crossed down to the spectrum SRAM. It now
+reads port 0, which faces the spectrum SRAM across the lower channel. The
+last write-back of forward stage 9 is requested in cycle 2,868 and the
+first copy read in cycle 2,870, so the two uses of port 0 never meet, and
+the bench's assertion of one bank writer at a time holds. The bench passes
+all 16 items on the new RTL.
+
+``place-6``, ``cts-4`` and ``groute-12`` are the flow of ``groute-11`` on
+that RTL:
+
+======================  ==========  ==========
+Figure                  groute-11   groute-12
+======================  ==========  ==========
+crossings               362         333
+crossings from banks    39          9
+  to the spectrum
+overflow, total         12,392      11,152
+middle row SRAMs        10,463      9,291
+upper channel           662         856
+lower channel           613         307
+north row SRAMs         219         209
+wire length (m)         5.14        5.05
+setup WNS after tree    +0.050      -0.126
+hold WNS after tree     +0.044      +0.020
+======================  ==========  ==========
+
+The passages still carry about 333 crossings where 338 are planned, and
+the global router still leaves crossing and corner wires over the middle
+row. The largest group left is the spectral multiplier's rotation, split
+between the lower channel, the strip east of grid3 and the upper channel:
+58 crossings start at the replica B products or inside the rotation. On
+global-route parasitics the design reads -11.79 ns of setup slack and
+-2.56 ns of hold slack, through the detoured wires.
+
 Trials that were not adopted
 ----------------------------
 
@@ -100,5 +138,6 @@ that the blockage covered in part. The strip keeps its rows.
 
 Antenna repair after ``groute-11`` inserted 3,271 diodes and 375 jumpers
 and then rerouted 18,779 nets on one thread for over 40 minutes without
-ending. It was stopped. The detailed route of the dirty pass starts from
-the global route without antenna repair (``route-1``).
+ending. It was stopped, and ``flow/groute.tcl`` leaves antenna repair out while the
+route overflows. The detailed route of the dirty pass (``route-1``) starts
+from ``groute-12``.

@@ -27,12 +27,21 @@ cts-1       clock tree    +0.097      0         +0.042     not run   --     n/r 
 groute-9    global route  -5.56       n/r       3,450 (c)  10,493    --     n/r           congestion-2
 place-4     placement     -5.93 (b)   n/r       +0.150     not run   --     570,322       congestion-2
 cts-2       clock tree    +0.067      0         +0.044     not run   --     n/r           congestion-2
+groute-10   global route  n/r         n/r       n/r        33,255    --     n/r           congestion-3
+place-5     placement     -1.68 (d)   n/r       +0.149     not run   --     573,342       congestion-3
+cts-3       clock tree    +0.050      0         +0.044     not run   --     n/r           congestion-3
+groute-11   global route  -14.61      -509.23   -1.891     12,392    --     n/r           congestion-3
+place-6     placement     -0.70       n/r       +0.159     not run   --     566,193       congestion-3
+cts-4       clock tree    -0.126      -0.334    +0.020     not run   --     n/r           congestion-3
+groute-12   global route  -11.79      -831.79   -2.555     11,152    --     n/r           congestion-3
 ==========  ============  ==========  ========  =========  ========  =====  ============  ===================
 
 (a) after ``repair_design`` on the synthesized netlist, with zero wire length.
 (b) the scan enable, timed against the sample port's budget by the flow's
 constraints before they gave the static scan controls a whole period.
 (c) hold endpoints left open when hold repair stopped (RSZ-3009).
+(d) the scan enable's path through its buffer chain and a passage, timed
+against a whole period.
 
 ``place-1`` is the first placement of the full netlist (RTL of 24 December
 before the interrupt fix), followed by a global-route estimate.
@@ -42,6 +51,8 @@ before the interrupt fix), followed by a global-route estimate.
 whose scripts were not adopted (n/r: not recorded). ``groute-6`` onwards
 use ``flow/crossings.tcl``; ``place-3`` (lower-channel share 0.57, scan
 stitched) and its tree ``cts-1`` are the current flow but for the second
-crossing pass, which ``place-4`` and ``cts-2`` add. After the tree the
-figures are read with propagated clocks. No run has reached detailed
-routing, so no DRC count exists yet.
+crossing pass, which ``place-4`` and ``cts-2`` add. ``place-5`` to
+``groute-11`` give both channels the same height and settle repair's cells
+off the middle row, and ``place-6`` to ``groute-12`` add the RTL that reads
+the spectrum copy on bank port 0; ``place-6`` is the flow of its commit, run at seven threads.
+After the tree the figures are read with propagated clocks.
