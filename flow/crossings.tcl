@@ -239,7 +239,8 @@ foreach index [lsort -integer [array names members]] {
     set near_buffer [odb::dbInst_create $block $buffer_master "crossing_${number}_near"]
     set far_buffer [odb::dbInst_create $block $buffer_master "crossing_${number}_far"]
     set passage_net [odb::dbNet_create $block "crossing_${number}_passage"]
-    set far_net [odb::dbNet_create $block "crossing_${number}_far"]
+    # A net may not share an instance's name in the written netlist.
+    set far_net [odb::dbNet_create $block "crossing_${number}_load"]
     [$near_buffer findITerm A] connect $net
     [$near_buffer findITerm X] connect $passage_net
     [$far_buffer findITerm A] connect $passage_net
@@ -261,6 +262,7 @@ foreach index [lsort -integer [array names members]] {
     incr position
   }
 }
+global_connect
 puts "middle-row crossings: [expr {$number - $crossing_count}] buffer pairs inserted"
 set crossing_count $number
 
