@@ -99,3 +99,8 @@ name = [
   "u_bank1.u_macro/addr1*",
 ]
 reason = "the SRAM Liberty sets 0.04 ns on its address and mask pins, which no kit cell meets; the SDC's max transition holds them instead"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words at word addresses, and the byte offset within a word is ignored"
