@@ -8,40 +8,41 @@ uncertainty) and ideal clocks, before the clock tree. Overflow is the global
 router's total. Area is the standard-cell area with taps, SRAMs excluded.
 Figures that rest on the SRAMs' typical-only timing view are estimates.
 
-==========  ============  ==========  ========  =========  ========  =====  ============  ===================
-Run         Stage         WNS (ns)    TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)    Record
-==========  ============  ==========  ========  =========  ========  =====  ============  ===================
-synth-1     synthesis     +4.23 (a)   0         +0.07 (a)  not run   --     475,377       synthesis-width
-place-1     placement     +0.192      0         +0.149     9,830     --     580,633       placement-1
-place-2     placement     +0.518      0         +0.138     not run   --     586,560       placement-1
-groute-1    global route  -6.81       n/r       +0.152     11,868    --     586,560       congestion-1
-groute-2    global route  -4.84       n/r       +0.152     8,171     --     n/r           congestion-1
-groute-3    global route  -2.41       n/r       +0.155     9,587     --     n/r           congestion-1
-groute-4    global route  -6.53       n/r       +0.154     12,967    --     n/r           congestion-1
-groute-5    global route  -3.54       n/r       +0.154     2,439     --     n/r           congestion-1
-groute-6    global route  -4.23       n/r       +0.154     9,595     --     574,226       congestion-2
-groute-7    global route  -4.42       n/r       n/r        11,963    --     574,226       congestion-2
-place-3     placement     -5.79 (b)   n/r       +0.150     not run   --     567,566       congestion-2
-groute-8    global route  -6.89       n/r       n/r        3,979     --     567,566       congestion-2
-cts-1       clock tree    +0.097      0         +0.042     not run   --     n/r           congestion-2
-groute-9    global route  -5.56       n/r       3,450 (c)  10,493    --     n/r           congestion-2
-place-4     placement     -5.93 (b)   n/r       +0.150     not run   --     570,322       congestion-2
-cts-2       clock tree    +0.067      0         +0.044     not run   --     n/r           congestion-2
-groute-10   global route  n/r         n/r       n/r        33,255    --     n/r           congestion-3
-place-5     placement     -1.68 (d)   n/r       +0.149     not run   --     573,342       congestion-3
-cts-3       clock tree    +0.050      0         +0.044     not run   --     n/r           congestion-3
-groute-11   global route  -14.61      -509.23   -1.891     12,392    --     n/r           congestion-3
-place-6     placement     -0.70       n/r       +0.159     not run   --     566,193       congestion-3
-cts-4       clock tree    -0.126      -0.334    +0.020     not run   --     n/r           congestion-3
-groute-12   global route  -11.79      -831.79   -2.555     11,152    --     n/r           congestion-3
-==========  ============  ==========  ========  =========  ========  =====  ============  ===================
+==========  ============  ==========  ========  =========  ========  ======  ============  ===================
+Run         Stage         WNS (ns)    TNS (ns)  Hold (ns)  Overflow  DRC     Area (um2)    Record
+==========  ============  ==========  ========  =========  ========  ======  ============  ===================
+synth-1     synthesis     +4.23 (a)   0         +0.07 (a)  not run   --      475,377       synthesis-width
+place-1     placement     +0.192      0         +0.149     9,830     --      580,633       placement-1
+place-2     placement     +0.518      0         +0.138     not run   --      586,560       placement-1
+groute-1    global route  -6.81       n/r       +0.152     11,868    --      586,560       congestion-1
+groute-2    global route  -4.84       n/r       +0.152     8,171     --      n/r           congestion-1
+groute-3    global route  -2.41       n/r       +0.155     9,587     --      n/r           congestion-1
+groute-4    global route  -6.53       n/r       +0.154     12,967    --      n/r           congestion-1
+groute-5    global route  -3.54       n/r       +0.154     2,439     --      n/r           congestion-1
+groute-6    global route  -4.23       n/r       +0.154     9,595     --      574,226       congestion-2
+groute-7    global route  -4.42       n/r       n/r        11,963    --      574,226       congestion-2
+place-3     placement     -5.79 (b)   n/r       +0.150     not run   --      567,566       congestion-2
+groute-8    global route  -6.89       n/r       n/r        3,979     --      567,566       congestion-2
+cts-1       clock tree    +0.097      0         +0.042     not run   --      n/r           congestion-2
+groute-9    global route  -5.56       n/r       3,450 (c)  10,493    --      n/r           congestion-2
+place-4     placement     -5.93 (b)   n/r       +0.150     not run   --      570,322       congestion-2
+cts-2       clock tree    +0.067      0         +0.044     not run   --      n/r           congestion-2
+groute-10   global route  n/r         n/r       n/r        33,255    --      n/r           congestion-3
+place-5     placement     -1.68 (d)   n/r       +0.149     not run   --      573,342       congestion-3
+cts-3       clock tree    +0.050      0         +0.044     not run   --      n/r           congestion-3
+groute-11   global route  -14.61      -509.23   -1.891     12,392    --      n/r           congestion-3
+place-6     placement     -0.70       n/r       +0.159     not run   --      566,193       congestion-3
+cts-4       clock tree    -0.126      -0.334    +0.020     not run   --      n/r           congestion-3
+groute-12   global route  -11.79      -831.79   -2.555     11,152    --      n/r           congestion-3
+route-1     GDS           -13.30      n/r       -0.535     11,152    14,628  564,870       route-1
+==========  ============  ==========  ========  =========  ========  ======  ============  ===================
 
 (a) after ``repair_design`` on the synthesized netlist, with zero wire length.
 (b) the scan enable, timed against the sample port's budget by the flow's
-constraints before they gave the static scan controls a whole period.
+    constraints before they gave the static scan controls a whole period.
 (c) hold endpoints left open when hold repair stopped (RSZ-3009).
 (d) the scan enable's path through its buffer chain and a passage, timed
-against a whole period.
+    against a whole period.
 
 ``place-1`` is the first placement of the full netlist (RTL of 24 December
 before the interrupt fix), followed by a global-route estimate.
@@ -55,4 +56,7 @@ crossing pass, which ``place-4`` and ``cts-2`` add. ``place-5`` to
 ``groute-11`` give both channels the same height and settle repair's cells
 off the middle row, and ``place-6`` to ``groute-12`` add the RTL that reads
 the spectrum copy on bank port 0; ``place-6`` is the flow of its commit, run at seven threads.
-After the tree the figures are read with propagated clocks.
+After the tree the figures are read with propagated clocks. ``route-1`` is
+``groute-12`` routed in detail, filled and streamed; its slack is the
+sign-off command's on extracted parasitics, hold at ff_n40C_1v95 in the
+func mode, and its DRC count is the kit deck's.
