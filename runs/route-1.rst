@@ -24,9 +24,11 @@ the flow wrote named the crossing buffers' load nets like the buffers
 (``crossing_N_far``), which no Verilog reader accepts, so every netlist
 check stopped on it, and the buffers' supply pins were on no net. Both are
 fixed in the flow from commit "Crossing load nets renamed". The netlist
-checks and LVS were run again on the same database with the nets renamed
-and the supplies connected by a script outside the flow, which did what
-the fixed flow does.
+checks, IR drop and LVS were run again on the same database with the nets
+renamed and the supplies connected by a script outside the flow, which did
+what the fixed flow does. LVS gave the same result before and after.
+``goals`` and ``record`` were not judged, since no part of the run had
+both the bench and the layout, and no whole run has been recorded.
 
 ==============  ============================================================
 Check           Result on ``route-1``
@@ -40,6 +42,12 @@ exceptions
 structure       pass, with ``apb_paddr[1:0]`` listed as unread (byte offset)
 crossings       pass
 equiv           pass
+rtl             pass
+gatesim         pass on the synthesized and the final netlist (24 items)
+power           pass, 97.5 mW (an estimate: the SRAMs' power is their
+                Liberty's and the specification's 6 mW each)
+ir              0.27% on VDD and VSS (4.89 mV at bank1) against 2%, once
+                the crossing buffers' supplies were connected
 grid            pass once the crossing buffers' supplies were connected
 routing         fail: 6,771 shorts, 10,609 met1 and 3,377 met2 short
                 markers, 6,780 met1 spacing, no open net
