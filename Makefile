@@ -105,7 +105,7 @@ SIGNOFF_MODES := func shift
 
 signoff: $(FINAL) check-floorplan
 	status=0; \
-	signoff run signoff/acq.toml || status=1; \
+	signoff run signoff/acq.toml --record -j $(THREADS) || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
 
