@@ -10,6 +10,12 @@ set view_dir $build_dir/views
 set report_dir $build_dir/reports
 set signal_layers met1-met4
 set clock_layers met3-met4
+
+# global-route derating of the signal layers
+# met4 carries no cell pins, and met2 and the horizontal layers keep a
+# small share for pin access. The platform's 20% on every layer left the
+# passages of the middle row short of tracks (runs groute-13 and groute-14).
+set route_derating {met1 0.15 met2 0.05 met3 0.15 met4 0.0}
 set sdc_file constraints/acq_func.sdc
 file mkdir $report_dir
 

@@ -34,18 +34,31 @@ if {[$core xMax] - $edge >= 20 * $dbu} {
   lappend passages [list $edge [$core xMax]]
 }
 
-# A passage carries about 1.9 vertical tracks a micron (met2 at 0.46 um and
-# met4 at 0.92 um) before the router's 20% derating, less 3 um at each SRAM
-# edge, where the SRAMs' obstructions reach into the first global-route
-# tile. Crossings may take 80% of that, since the side pins of the middle
-# row need the rest. At 60% the passages ran over their share by up to half
-# in run groute-11 and the excess was placed over its share anyway.
+# A passage carries met2 tracks at 0.46 um and met4 tracks at 0.92 um, less
+# the global route's derating and 3 um at each SRAM edge, where the SRAMs'
+# obstructions reach into the first global-route tile. Crossings may take
+# 80% of that, since the side pins of the middle row need the rest. At 60%
+# the passages ran over their share by up to half in run groute-11 and the
+# excess was placed over its share anyway. A passage with rows (the strip
+# east of grid3) gives half its tracks to crossings, since its own cells'
+# pins and wires take the rest. At 80% there, its crossings were routed over
+# grid3 (run groute-13).
 set crossing_share 0.8
+set row_share 0.5
+set tracks_per_um [expr {(1.0 - [dict get $route_derating met2]) / 0.46 + (1.0 - [dict get $route_derating met4]) / 0.92}]
 set index 0
 foreach passage $passages {
   lassign $passage left right
   set width [expr {double($right - $left) / $dbu - 6.0}]
-  set capacity($index) [expr {int($width * (1.0 / 0.46 + 1.0 / 0.92) * 0.8 * $crossing_share)}]
+  set share $crossing_share
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] > $left && [$box xMin] < $right && [$box yMin] >= $middle_bottom && [$box yMax] <= $middle_top} {
+      set share $row_share
+      break
+    }
+  }
+  set capacity($index) [expr {int($width * $tracks_per_um * $share)}]
   if {![info exists load($index)]} {
     set load($index) 0
   }

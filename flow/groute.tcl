@@ -11,10 +11,9 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# The platform derates met1 to met4 by 20% for pin access and vias. Its
-# global-route script is not sourced by these stages, so the value is set
-# here.
-set_global_routing_layer_adjustment met1-met4 0.2
+dict for {layer derating} $route_derating {
+  set_global_routing_layer_adjustment $layer $derating
+}
 
 # Overflow is reported, not fatal, so that the congestion map and the
 # database stay for reading while it remains. The router's extra iterations
@@ -27,10 +26,18 @@ global_route -allow_congestion -verbose -congestion_iterations 20 \
 # buffer), with 3,450 hold endpoints open.
 
 # antennas
-# Antenna repair is left out while the route overflows. After groute-11 it
-# inserted 3,271 diodes and then rerouted 18,779 nets on one thread for
-# over 40 minutes without ending. The antennas are reported after detailed
-# routing instead.
+# The SRAMs' pins carry an antenna gate area in the flow's copy of their
+# LEF, so their nets are repaired too. Diodes join the passage wires too,
+# so those wires are freed here, and the passage buffers are held instead.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match "crossing_*" [$inst getName]]} {
+    $inst setDoNotTouch 1
+    [[$inst findITerm X] getNet] setDoNotTouch 0
+  }
+}
+repair_antennas -iterations 5 -ratio_margin 30
+global_connect
+check_placement -verbose
 write_db $build_dir/6_1_groute.odb
 
 # report

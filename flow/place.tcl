@@ -30,13 +30,16 @@ global_placement -density $density
 source flow/channels.tcl
 global_placement -timing_driven -skip_initial_place -density $density
 
+# clock gates beside their registers
+source flow/settle.tcl
+place_clock_gates
+
 # scan chains, by location
 source flow/scan.tcl
 
 # Ports are buffered ahead of the crossings, so that a crossing starts at
 # the port's buffer.
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
-source flow/settle.tcl
 settle_middle_row
 source flow/crossings.tcl
 write_db $build_dir/4_2_global.odb

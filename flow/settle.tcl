@@ -96,3 +96,42 @@ proc settle_middle_row {} {
   puts "middle row: $moved cells moved to the channel of their nets"
 }
 
+# clock gates
+# The placer puts a clock gate beside the logic of its enable, and the
+# specmul gate stood in the upper channel with its registers in the lower
+# one, so that its gated clock crossed the middle row ahead of the tree
+# (2.7 ns from the gate's clock pin to the tree's root, run groute-14). Each
+# gate moves to the centre of the registers that it clocks.
+proc place_clock_gates {} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "sky130_fd_sc_hd__sdlclkp*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        continue
+      }
+      if {[$iterm getInst] eq $inst} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    if {$count == 0} {
+      continue
+    }
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    incr moved
+  }
+  puts "clock gates: $moved moved to the centre of their registers"
+}
