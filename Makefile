@@ -121,9 +121,9 @@ signoff-scripts: $(FINAL)
 	done; \
 	exit $$status
 
-# layout picture for the README
-picture: $(BUILD)/4_place.odb
-	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/4_place.def runs/layout.png
+# layout picture of the routed block for the README
+picture: $(BUILD)/6_final.def
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/6_final.def runs/layout.png
 
 clean:
 	rm -rf $(BUILD) build/early

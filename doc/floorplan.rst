@@ -143,30 +143,38 @@ microns sideways to a gap by itself, and leaves it over the SRAMs instead.
 by two buffers, one at each end of a passage and in one column, so that
 the wire between them is a straight two-pin net down the passage that
 repair leaves alone. A net takes the passage with the least sideways wire
-for both of its halves that has room. A passage carries about 1.9 vertical
-tracks a micron on met2 and met4. Crossings may take 80% of them after the
-router's derating of 20%, less 3 um next to each SRAM edge, where the
-SRAMs' obstructions reach into the first tile, since the side pins of the
-middle row need the rest. Repair and the tree builder put buffers over the
-middle row too, and ``flow/settle.tcl`` moves each such cell to the
-channel where more of its nets' pins lie before it is legalized, so that
-repair makes no new crossing.
+for both of its halves that has room. A passage carries met2 tracks at
+0.46 um and met4 tracks at 0.92 um. The global route derates met2 by 5%
+and met4 not at all, since met4 carries no cell pin and the gaps hold no
+cell (met1 and met3 by 15%). With these values a passage carries about 3.2
+tracks a micron, less 3 um next to each SRAM edge, where the SRAMs'
+obstructions reach into the first tile. A gap gives crossings 80% of its
+tracks, since the side pins of the middle row need the rest. The strip
+east of grid3 holds rows, and its cells' pins and wires take tracks there,
+so it gives crossings half of its own. Repair and the tree builder put
+buffers over the middle row too, and ``flow/settle.tcl`` moves each such
+cell to the channel where more of its nets' pins lie before it is
+legalized, so that repair makes no new crossing.
 
-=====================  ======================  =========  ==========================
-Passage                x (um)                  Crossings  Of them in run ``place-6``
-=====================  ======================  =========  ==========================
-capture to bank0       693.22 to 733.22        70         70
-bank0 to bank1         1,213.00 to 1,253.00    70         70
-bank1 to grid3         1,732.78 to 1,772.78    70         70
-east of grid3          2,455.88 to 2,523.56    128        123
-=====================  ======================  =========  ==========================
+=====================  ======================  =========  ===========================
+Passage                x (um)                  Crossings  Of them in run ``place-10``
+=====================  ======================  =========  ===========================
+capture to bank0       693.22 to 733.22        85         79
+bank0 to bank1         1,213.00 to 1,253.00    85         85
+bank1 to grid3         1,732.78 to 1,772.78    85         85
+east of grid3          2,455.88 to 2,523.56    97         84
+=====================  ======================  =========  ===========================
 
 The FFT write-back, the banks' port 1 address bits on their bottom edges,
 the host accesses of the capture and replica SRAMs, the combiner's lags,
 the scan enable and the settings from the registers cross. The spectrum
 copy reads the banks on port 0, beside the spectrum SRAM, so that it does
-not cross. The global route still overflows over the middle row, where the
-passages carry more crossings than fit (``runs/congestion-3.rst``).
+not cross. With the platform's 20% derating on every layer the global
+route overflowed over the middle row by 11,152 (run ``groute-12``). With
+the derating above and these shares it overflows by 194, with none over
+the middle row (run ``groute-16``, ``runs/congestion-4.rst``). The
+rotation of the spectral multiplier is still split over the middle row by
+the timing-driven placement, and its paths cross up to three times.
 
 Scan chains
 -----------
@@ -192,8 +200,10 @@ Chain  Clock       Flops
 Clock tree
 ----------
 
-``flow/cts.tcl`` builds one tree for each clock with ``clkbuf_4``,
-``clkbuf_8`` and ``clkbuf_16`` on met3 and met4. The tree builder gives
+Each clock gate is placed at the centre of the registers that it clocks
+after the timing-driven placement, so that no gated clock crosses the
+middle row ahead of its tree. ``flow/cts.tcl`` builds one tree for each
+clock with ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` on met3 and met4. The tree builder gives
 the SRAMs and the clock gates a coarse tree of their own, so the SRAM clock
 pins are taken off ``core_clk`` before the tree is built and each is hung
 afterwards, through a ``clkbuf_8`` at the pin, on the nearest leaf buffer

@@ -101,8 +101,12 @@ proc settle_middle_row {} {
 # specmul gate stood in the upper channel with its registers in the lower
 # one, so that its gated clock crossed the middle row ahead of the tree
 # (2.7 ns from the gate's clock pin to the tree's root, run groute-14). Each
-# gate moves to the centre of the registers that it clocks.
+# gate moves to the centre of its registers in the channel that holds most
+# of them, where the settling of the middle row leaves it.
 proc place_clock_gates {} {
+  set boxes [middle_row_boxes]
+  set bottom [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+  set top [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
   set moved 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match "sky130_fd_sc_hd__sdlclkp*" [[$inst getMaster] getName]]} {
@@ -112,26 +116,28 @@ proc place_clock_gates {} {
     if {$net eq "NULL"} {
       continue
     }
-    set sum_x 0
-    set sum_y 0
-    set count 0
+    set lower {}
+    set upper {}
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
-        continue
-      }
       if {[$iterm getInst] eq $inst} {
         continue
       }
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr count
+      set location [[$iterm getInst] getLocation]
+      if {[lindex $location 1] < $bottom} {
+        lappend lower $location
+      } elseif {[lindex $location 1] > $top} {
+        lappend upper $location
+      }
     }
-    if {$count == 0} {
+    set registers [expr {[llength $lower] >= [llength $upper] ? $lower : $upper}]
+    if {[llength $registers] == 0} {
       continue
     }
-    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    set x [expr {[tcl::mathop::+ {*}[lmap location $registers {lindex $location 0}]] / [llength $registers]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap location $registers {lindex $location 1}]] / [llength $registers]}]
+    $inst setLocation $x $y
     incr moved
+    puts "clock gate [$inst getName]: [llength $lower] registers below the middle row, [llength $upper] above"
   }
   puts "clock gates: $moved moved to the centre of their registers"
 }

@@ -8,34 +8,45 @@ uncertainty) and ideal clocks, before the clock tree. Overflow is the global
 router's total. Area is the standard-cell area with taps, SRAMs excluded.
 Figures that rest on the SRAMs' typical-only timing view are estimates.
 
-==========  ============  ==========  ========  =========  ========  ======  ============  ===================
-Run         Stage         WNS (ns)    TNS (ns)  Hold (ns)  Overflow  DRC     Area (um2)    Record
-==========  ============  ==========  ========  =========  ========  ======  ============  ===================
-synth-1     synthesis     +4.23 (a)   0         +0.07 (a)  not run   --      475,377       synthesis-width
-place-1     placement     +0.192      0         +0.149     9,830     --      580,633       placement-1
-place-2     placement     +0.518      0         +0.138     not run   --      586,560       placement-1
-groute-1    global route  -6.81       n/r       +0.152     11,868    --      586,560       congestion-1
-groute-2    global route  -4.84       n/r       +0.152     8,171     --      n/r           congestion-1
-groute-3    global route  -2.41       n/r       +0.155     9,587     --      n/r           congestion-1
-groute-4    global route  -6.53       n/r       +0.154     12,967    --      n/r           congestion-1
-groute-5    global route  -3.54       n/r       +0.154     2,439     --      n/r           congestion-1
-groute-6    global route  -4.23       n/r       +0.154     9,595     --      574,226       congestion-2
-groute-7    global route  -4.42       n/r       n/r        11,963    --      574,226       congestion-2
-place-3     placement     -5.79 (b)   n/r       +0.150     not run   --      567,566       congestion-2
-groute-8    global route  -6.89       n/r       n/r        3,979     --      567,566       congestion-2
-cts-1       clock tree    +0.097      0         +0.042     not run   --      n/r           congestion-2
-groute-9    global route  -5.56       n/r       3,450 (c)  10,493    --      n/r           congestion-2
-place-4     placement     -5.93 (b)   n/r       +0.150     not run   --      570,322       congestion-2
-cts-2       clock tree    +0.067      0         +0.044     not run   --      n/r           congestion-2
-groute-10   global route  n/r         n/r       n/r        33,255    --      n/r           congestion-3
-place-5     placement     -1.68 (d)   n/r       +0.149     not run   --      573,342       congestion-3
-cts-3       clock tree    +0.050      0         +0.044     not run   --      n/r           congestion-3
-groute-11   global route  -14.61      -509.23   -1.891     12,392    --      n/r           congestion-3
-place-6     placement     -0.70       n/r       +0.159     not run   --      566,193       congestion-3
-cts-4       clock tree    -0.126      -0.334    +0.020     not run   --      n/r           congestion-3
-groute-12   global route  -11.79      -831.79   -2.555     11,152    --      n/r           congestion-3
-route-1     GDS           -13.30      n/r       -0.535     11,152    14,628  564,870       route-1
-==========  ============  ==========  ========  =========  ========  ======  ============  ===================
+==========  ============  ==========  ========  ==========  ========  ======  ============  ===================
+Run         Stage         WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC     Area (um2)    Record
+==========  ============  ==========  ========  ==========  ========  ======  ============  ===================
+synth-1     synthesis     +4.23 (a)   0         +0.07 (a)   not run   --      475,377       synthesis-width
+place-1     placement     +0.192      0         +0.149      9,830     --      580,633       placement-1
+place-2     placement     +0.518      0         +0.138      not run   --      586,560       placement-1
+groute-1    global route  -6.81       n/r       +0.152      11,868    --      586,560       congestion-1
+groute-2    global route  -4.84       n/r       +0.152      8,171     --      n/r           congestion-1
+groute-3    global route  -2.41       n/r       +0.155      9,587     --      n/r           congestion-1
+groute-4    global route  -6.53       n/r       +0.154      12,967    --      n/r           congestion-1
+groute-5    global route  -3.54       n/r       +0.154      2,439     --      n/r           congestion-1
+groute-6    global route  -4.23       n/r       +0.154      9,595     --      574,226       congestion-2
+groute-7    global route  -4.42       n/r       n/r         11,963    --      574,226       congestion-2
+place-3     placement     -5.79 (b)   n/r       +0.150      not run   --      567,566       congestion-2
+groute-8    global route  -6.89       n/r       n/r         3,979     --      567,566       congestion-2
+cts-1       clock tree    +0.097      0         +0.042      not run   --      n/r           congestion-2
+groute-9    global route  -5.56       n/r       3,450 (c)   10,493    --      n/r           congestion-2
+place-4     placement     -5.93 (b)   n/r       +0.150      not run   --      570,322       congestion-2
+cts-2       clock tree    +0.067      0         +0.044      not run   --      n/r           congestion-2
+groute-10   global route  n/r         n/r       n/r         33,255    --      n/r           congestion-3
+place-5     placement     -1.68 (d)   n/r       +0.149      not run   --      573,342       congestion-3
+cts-3       clock tree    +0.050      0         +0.044      not run   --      n/r           congestion-3
+groute-11   global route  -14.61      -509.23   -1.891      12,392    --      n/r           congestion-3
+place-6     placement     -0.70       n/r       +0.159      not run   --      566,193       congestion-3
+cts-4       clock tree    -0.126      -0.334    +0.020      not run   --      n/r           congestion-3
+groute-12   global route  -11.79      -831.79   -2.555      11,152    --      n/r           congestion-3
+route-1     GDS           -13.30      n/r       -0.535      11,152    14,628  564,870       route-1
+groute-13   global route  n/r         n/r       n/r         3,870     --      n/r           congestion-4
+groute-14   global route  -5.162      -191.99   -2.799 (f)  183       --      n/r           congestion-4
+place-7     placement     -0.564      -5.10     +0.159      not run   --      565,106       congestion-4
+cts-5       clock tree    -0.005      -0.005    +0.022      not run   --      n/r           congestion-4
+groute-15   global route  -4.198      -210.20   -2.368 (f)  236       --      n/r           congestion-4
+place-8     placement     n/r         n/r       n/r         not run   --      n/r           congestion-4
+place-9     placement     -18.603     -11,549   +0.159      not run   --      564,478       congestion-4
+place-10    placement     -7.02 (e)   n/r       +0.159      not run   --      565,130       congestion-4
+cts-6       clock tree    -0.010      -0.010    +0.034      not run   --      n/r           congestion-4
+groute-16   global route  -2.939      -220.45   -1.891 (f)  194       --      n/r           congestion-4
+place-11    placement     n/r         n/r       n/r         not run   --      n/r           congestion-4
+==========  ============  ==========  ========  ==========  ========  ======  ============  ===================
 
 (a) after ``repair_design`` on the synthesized netlist, with zero wire length.
 (b) the scan enable, timed against the sample port's budget by the flow's
@@ -43,6 +54,10 @@ route-1     GDS           -13.30      n/r       -0.535     11,152    14,628  564
 (c) hold endpoints left open when hold repair stopped (RSZ-3009).
 (d) the scan enable's path through its buffer chain and a passage, timed
     against a whole period.
+(e) the static scan enable's buffer chain, which sign-off holds constant
+    in each mode.
+(f) paths from ``scan_en`` to scan-enable pins, free in the flow and
+    constant in sign-off.
 
 ``place-1`` is the first placement of the full netlist (RTL of 24 December
 before the interrupt fix), followed by a global-route estimate.
@@ -59,4 +74,8 @@ the spectrum copy on bank port 0; ``place-6`` is the flow of its commit, run at 
 After the tree the figures are read with propagated clocks. ``route-1`` is
 ``groute-12`` routed in detail, filled and streamed; its slack is the
 sign-off command's on extracted parasitics, hold at ff_n40C_1v95 in the
-func mode, and its DRC count is the kit deck's.
+func mode, and its DRC count is the kit deck's. ``groute-13`` and
+``groute-14`` route the tree of ``cts-4`` again with lower derating.
+``place-7`` to ``place-11`` are trials at six to eight threads on the same
+netlist; ``place-10`` to ``groute-16`` are the flow of commit "Global route
+derated for the middle-row passages".

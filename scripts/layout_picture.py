@@ -1,6 +1,6 @@
 """Draws a small PNG of a placed or routed DEF of acq for the README.
 
-usage: $PYTHON_EXE scripts/layout_picture.py build/acq/4_place.def out.png
+usage: $PYTHON_EXE scripts/layout_picture.py build/acq/6_final.def out.png
 """
 
 import glob
@@ -19,6 +19,9 @@ lefs += sorted(glob.glob(os.path.join(views, "sky130_sram_*.lef")))
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
+# supply straps apart from the signal wires
+options.lefdef_config.special_routing_suffix = ".SPECIAL"
+options.lefdef_config.special_routing_datatype = 20
 design = db.Layout()
 design.read(def_path, options)
 top = design.top_cell()
@@ -43,10 +46,15 @@ def top_shapes(name):
 picture = db.Layout()
 picture.dbu = design.dbu
 canvas = picture.create_cell("acq")
+# A routed DEF also shows its signal wires, met2 and met4 running north to
+# south and met3 east to west, over the cells.
 layers = [
     ("die", 0xf4f4f4, 0, db.Region(top.bbox())),
     ("cells", 0x3a6ea5, 0, cells.merged().decompose_trapezoids_to_region()),
     ("srams", 0xb9a3d0, 0, srams),
+    ("met2", 0x6fa8dc, 1, top_shapes("met2")),
+    ("met3", 0xe69138, 1, top_shapes("met3")),
+    ("met4", 0x6aa84f, 1, top_shapes("met4")),
     ("keepout", 0xd03030, 9, top_shapes("PLACEMENT_BLK")),
     ("pins", 0x20a020, 0, (top_shapes("met2.PIN") + top_shapes("met3.PIN")).sized(4000)),
 ]
