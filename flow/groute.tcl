@@ -29,13 +29,15 @@ global_route -allow_congestion -verbose -congestion_iterations 20 \
 # The SRAMs' pins carry an antenna gate area in the flow's copy of their
 # LEF, so their nets are repaired too. Diodes join the passage wires too,
 # so those wires are freed here, and the passage buffers are held instead.
+# The repair's own reroute stops on the overflow that is left (GRT-0232)
+# unless it may leave congestion, as the global route does.
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match "crossing_*" [$inst getName]]} {
     $inst setDoNotTouch 1
     [[$inst findITerm X] getNet] setDoNotTouch 0
   }
 }
-repair_antennas -iterations 5 -ratio_margin 30
+repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 global_connect
 check_placement -verbose
 write_db $build_dir/6_1_groute.odb
