@@ -18,16 +18,16 @@ met4 carries no cell pin, so its derating only took passage tracks, and in
 the gaps there is no cell whose pins need met2's share either. The tree of
 ``cts-4`` was routed again with other values, nothing else changed:
 
-=====================================  =========  =========  =============
-Derating met1 / met2 / met3 / met4     Overflow   met4 use   Over SRAMs (a)
-=====================================  =========  =========  =============
-0.2 / 0.2 / 0.2 / 0.2 (``groute-12``)  11,152     18.7%      9,291
-0.2 / 0.2 / 0.2 / 0                    6,007      18.0%      5,038
-0.2 / 0.1 / 0.2 / 0 (``groute-13``)    3,870      16.1%      3,213
-0.2 / 0.05 / 0.2 / 0                   395        13.8%      n/r
-0.15 / 0.05 / 0.15 / 0 (``groute-14``) 183        12.9%      0
-0.1 / 0 / 0.1 / 0                      303        9.6%       n/r
-=====================================  =========  =========  =============
+========================================  =========  =========  ==============
+Derating met1 / met2 / met3 / met4        Overflow   met4 use   Over SRAMs (a)
+========================================  =========  =========  ==============
+0.2 / 0.2 / 0.2 / 0.2 (``groute-12``)     11,152     18.7%      9,291
+0.2 / 0.2 / 0.2 / 0                       6,007      18.0%      5,038
+0.2 / 0.1 / 0.2 / 0 (``groute-13``)       3,870      16.1%      3,213
+0.2 / 0.05 / 0.2 / 0                      395        13.8%      n/r
+0.15 / 0.05 / 0.15 / 0 (``groute-14``)    183        12.9%      0
+0.1 / 0 / 0.1 / 0                         303        9.6%       n/r
+========================================  =========  =========  ==============
 
 (a) two-dimensional overflow in tiles over the middle-row SRAMs, from the
 congestion report. n/r: not recorded.
