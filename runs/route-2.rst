@@ -119,6 +119,17 @@ lvs             open: 515 shorts
 mutants         open: 25 of 30 caught (83%, bar 85%)
 ==============  ============================================================
 
+Worst slack of the sign-off command by mode and corner, on extracted
+parasitics (setup includes the output budgets' own check, which passes):
+
+=============  ============  ============  ============  ============
+Corner         setup, func   hold, func    setup, shift  hold, shift
+=============  ============  ============  ============  ============
+ss_100C_1v60   -4.483        +0.168        +2.871        +0.168
+tt_025C_1v80   +3.876        +0.052        +7.700        +0.052
+ff_n40C_1v95   +4.326        -0.013        +9.840        -0.013
+=============  ============  ============  ============  ============
+
 The project's own checks ran on the same database: the scan shift passes
 through all eight chains (chains of 516, 515 and 89 flops, 1,048 shift
 cycles, 137 s), and the four-state reset simulation passes on the
