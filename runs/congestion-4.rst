@@ -66,6 +66,15 @@ before the timing-driven placement. The global placer kept every other cell
 out of the region, reported ``GPL-0302 Target density 0.6900 is too low for
 the available free area`` and planned 689 crossings. It was stopped.
 
+``place-13`` fenced the same cells into a region sized for them at the
+lower channel's east end (578 um wide), with the lower channel's share of
+the height raised to 0.55. The global placer stopped at once::
+
+   [ERROR GPL-0301] Utilization 182.019 % exceeds 100%.
+
+It counted 62,210 um2 of fixed instances inside the 107,008 um2 region,
+which the taps there do not explain. This was not pursued further.
+
 Clock gates
 -----------
 

@@ -49,6 +49,7 @@ place-11    placement     n/r         n/r       n/r         not run   --      n/
 place-12    placement     -7.016 (e)  -9,069    +0.159      not run   --      565,187       route-2
 cts-7       clock tree    -0.010      -0.010    +0.038      not run   --      n/r           route-2
 groute-17   global route  -3.171      -239.90   -1.875 (f)  246       --      n/r           route-2
+place-13    placement     n/r         n/r       n/r         not run   --      n/r           congestion-4
 route-2     GDS           -4.483      -260.5    -0.013      246       5,827   582,460       route-2
 ==========  ============  ==========  ========  ==========  ========  ======  ============  ===================
 
@@ -80,7 +81,7 @@ After the tree the figures are read with propagated clocks. ``route-1`` is
 sign-off command's on extracted parasitics, hold at ff_n40C_1v95 in the
 func mode, and its DRC count is the kit deck's. ``groute-13`` and
 ``groute-14`` route the tree of ``cts-4`` again with lower derating.
-``place-7`` to ``place-11`` are trials at six to eight threads on the same
+``place-7`` to ``place-11`` and ``place-13`` are trials at six to eight threads on the same
 netlist; ``place-10`` to ``groute-16`` are the flow of commit "Global route
 derated for the middle-row passages". ``place-12`` to ``route-2`` are
 ``make signoff`` from a clean checkout (``runs/route-2.rst``).
