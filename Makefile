@@ -42,7 +42,7 @@ $(BUILD)/1_synth.v: $(RTL) $(SDC) flow/config.mk $(VIEW_FILES)
 
 # floorplan, power grid and placement
 OPENROAD := BUILD_DIR=$(BUILD) THREADS=$(THREADS) openroad -exit -no_init -threads $(THREADS)
-STAGE_COMMON := flow/common.tcl $(SDC) $(VIEW_FILES)
+STAGE_COMMON := flow/common.tcl flow/fences.tcl $(SDC) $(VIEW_FILES)
 
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
@@ -56,7 +56,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(STAGE_COMMON)
 	mkdir -p $(LOGS)
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/3_pdn.log
 
-$(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb flow/place.tcl $(STAGE_COMMON)
+$(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb flow/place.tcl flow/clock_gates.tcl flow/scan.tcl $(STAGE_COMMON)
 	mkdir -p $(LOGS)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/4_place.log
 

@@ -200,3 +200,86 @@ Rows DR-10 and DR-13 are covered by global and detailed routing, the next
 milestone of the flow, and DR-8 by sign-off timing on the routed database.
 These runs have not been made yet, so the three rows are still open until
 the run table in ``runs/`` records them.
+
+Review of the second floorplan
+------------------------------
+
+The first floorplan failed in run ``route-2``, and the floorplan of the
+plan was rewritten as a ring of SRAMs facing one interior (see
+:doc:`floorplan`). The new floorplan was reviewed in the same way against
+the requirements and the rewritten plan, and the plan was fixed for each of
+rows R3-1 to R3-4. Rows DR-9 and DR-13 concern the middle row of the first
+floorplan, which the ring no longer has.
+
+The following cases were worked through the ring and needed no change:
+
+* every SRAM with its halo inside the core
+* 46% utilization within the locked window of 618 to 620 rows
+* the pins of each edge within their span, the ECO's sample pins included
+* the ECO route from the south edge, about 500 um with about 6 ns available
+* the half-period SRAM read, with about 4.9 ns left after the full skew
+* the FFT stages, with at most about 1 mm of wire a stage
+* the met5 drop over the south row, 31 mV or less
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 33 20
+
+   * - Row
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - The north row ends about 40 um east of where a turned grid3 flush
+       with the east edge begins, so the corner east of grid2 reaches the
+       interior only through a neck about 40 um long and, with grid3 higher
+       in its column, only 40 um high. With the registers, the bridge, the
+       SRAM windows and the tracker in the corner, about 265 nets would
+       pass the neck against at most 158 met3 tracks, the failure of
+       ``route-2`` again.
+     - high
+     - grid3 stands at the bottom of its column. The corner is the fence
+       ``apb_corner`` and holds only the APB end of the bridge and the
+       entry of the east pins. The registers, the core side of the bridge
+       and the SRAM windows stand in the interior, and the report pins in
+       the gap between grid1 and grid2. The nets through the neck are
+       counted at placement and must stay below 120.
+     - placement (nets through the neck, ``scripts/check_floorplan.tcl``),
+       global route (congestion map of the neck)
+   * - R3-2
+     - Turned by 90 degrees, an SRAM's met4 supply bands run east to west
+       along its short edges. A met4 strap that reaches the inner band
+       crosses the outer one, and a met5 strap at the chip's pitch lands
+       on a band only by chance, so capture and grid3 would have no
+       supply.
+     - high
+     - Each band of a turned SRAM gets a met5 piece of its own, joined to
+       it by vias and carried into the interior to the met4 straps of its
+       net. The SRAM is placed where the pieces keep met5 spacing from the
+       straps.
+     - supply check of the flow (``check_power_grid``), LVS, static IR
+       with 6 mW on each SRAM
+   * - R3-3
+     - With capture at the bottom of the west column, the strip above the
+       keep-out reaches the interior only through a slot of 20 um under
+       capture, which also holds 11 SRAM end pins. Between 54 and 86 nets
+       would share 29 met3 tracks there.
+     - medium
+     - Capture stands at least 60 um above the south row (about 88 met3
+       tracks in the slot), turned with its control end north. Only the 25
+       sample input registers stand in the strip, in the fence
+       ``sample_strip``, and the capture write logic stands beside
+       capture's east face.
+     - floorplan (capture's position and orientation,
+       ``scripts/check_floorplan.tcl``), global route (congestion map of
+       the slot)
+   * - R3-4
+     - grid0 in R0, flush with the west edge, puts its port 0 address,
+       select and clock pins on the core's west edge, where only the 10 um
+       margin of the die with 21 met2 tracks and no cells reaches them.
+     - low
+     - grid0 is mirrored (MY), so that its control end faces the 40 um gap
+       to grid1.
+     - floorplan (grid0's orientation, ``scripts/check_floorplan.tcl``),
+       detailed route (no open net)

@@ -1,19 +1,20 @@
 Floorplan and power grid
 ========================
 
-``acq`` is a 3:2 rectangle with its ten SRAMs in three rows running east to
-west. The data of a hypothesis flow from the capture SRAM and the south row
-(spectrum and replicas) through the lower channel into the FFT banks of the
-middle row, through the banks and the upper channel into the grids of the
-north row, and from the grids to the report port on the north edge.
-Standard cells fill the two channels between the rows and the room east of
-the north row. The floorplan is built by ``flow/floorplan.tcl``, the power
-grid by ``flow/pdn.tcl`` and the placement by ``flow/place.tcl``.
-``scripts/check_floorplan.tcl`` holds the placed database to the rules on
-this page.
+``acq`` is a 3:2 rectangle with its ten SRAMs in a ring around one
+interior. Three SRAMs stand along the north edge and three along the south
+edge, capture and grid3 stand turned on the west and east edges, and the two
+FFT banks stand side by side in the interior. Every SRAM faces the interior
+with the ports that it uses, so the logic forms one region and no signal
+has to cross an SRAM. The floorplan is built by ``flow/floorplan.tcl``, the
+power grid by ``flow/pdn.tcl`` and the placement by ``flow/place.tcl``, with
+the fences closed by ``flow/fences.tcl`` and the clock gates placed by
+``flow/clock_gates.tcl``. ``scripts/check_floorplan.tcl`` holds the placed
+database to the rules on this page.
 
-The figures below are those of the current synthesized netlist. The scripts
-derive them again from every new netlist.
+The figures below come from the floorplan stage's report
+(``reports/2_floorplan.rpt``) on the current synthesized netlist. The
+scripts derive them again from every new netlist.
 
 Outline
 -------
@@ -28,153 +29,292 @@ since ``scan_replace`` takes the variants with both outputs (``sdfrbp_1``
 for ``dfrtp_1``, ``sedfxbp_1`` for ``edfxtp_1``). The die is a whole number
 of 2.72 um rows high and 1.5 times as wide, and the core is the die less
 10 um on every side, moved inward to the site grid. For each die height the
-placeable area follows from the SRAM rows below, and the taps are taken as
-1.64% of it (one ``tapvpwrvgnd_1`` of 1.25 um2 every 28 um of row at the
-checkerboard distance of 14 um). The height whose utilization is nearest
-46% is used.
+SRAMs are placed as described below and the placeable area is measured, and
+the taps are taken as 1.64% of it (one ``tapvpwrvgnd_1`` of 1.25 um2 every
+28 um of row at the checkerboard distance of 14 um). The height whose
+utilization is nearest 46% is used, which is 619 rows for the current
+netlist.
 
 =============================  =========================  =====================
 Quantity                       Value                      Source
 =============================  =========================  =====================
-cells after scan replacement   503,231 um2                netlist
-taps                           19,116 um2                 placed by tapcell
-                                                          (18,665 estimated)
-placeable area                 1,138,132 um2              core, halos, keep-out
-utilization                    45.90%                     (cells + taps) /
+cells after scan replacement   500,764 um2                netlist
+taps                           18,489 um2                 1.64% of the
                                                           placeable area
-die                            2,533.68 x 1,689.12 um     621 rows, 3:2
+placeable area                 1,127,354 um2              core, halos, keep-out
+utilization                    46.06%                     (cells + taps) /
+                                                          placeable area
+die                            2,525.52 x 1,683.68 um     619 rows, 3:2
 core                           (10.12, 10.88) to          die less 10 um, on
-                               (2,523.56, 1,678.24) um    the site grid
+                               (2,515.28, 1,672.80) um    the site grid
 =============================  =========================  =====================
 
-The middle row needs a core at least 2,445.76 um wide (two 512x32 SRAMs of
-683.10 um, two 256x32 SRAMs of 479.78 um and three gaps of 40 um), which
-46% gives from about 435,000 um2 of cells. Below that the SRAM rows must be
-redesigned, for example with the banks turned by 90 degrees, while the
-outline stays what 46% gives. ``flow/floorplan.tcl`` stops with an error
-in that case.
+The die area is 4,252,168 um2. The locked goal allows the outlines of 618
+to 620 rows (4,238,000 to 4,266,000 um2), because the exact overlap of the
+halos can move the nearest height by a row.
 
-SRAM rows
+SRAM ring
 ---------
+
+Only the two banks use both SRAM ports. Every other SRAM uses port 0 alone,
+whose data pins lie on one long edge and whose address, select and clock
+pins lie at the near end of the short edge beside it. Those eight SRAMs
+stand against the core's edges with port 0 towards the interior, and their
+unused port 1 pins face the 10 um margin of the die, where their tie-offs
+are routed.
+
+================  ==============================  =========================  ===========================
+Place             SRAMs                           Orientation                Faces the interior with
+================  ==============================  =========================  ===========================
+north row         grid0, grid1, grid2, from the   grid0 MY, grid1 and        port 0 (bottom edge)
+                  core's west edge                grid2 R0
+south row         spectrum, replica A,            MX                         port 0 (top edge)
+                  replica B, from x = 290 um
+west column       capture                         MYR90, control end north   port 0 (east edge)
+east column       grid3                           MXR90                      port 0 (west edge)
+interior          bank0, bank1                    R0                         port 0 writes (bottom
+                                                                             edge) and port 1 reads
+                                                                             (top edge)
+================  ==============================  =========================  ===========================
 
 Every SRAM keeps a halo of 20 um with no rows. The gaps between the SRAMs
 of a row are 40 um, so the halos on both sides meet and a gap holds no row,
-which would be too narrow for a tap. The gaps carry wires only.
-
-======  ==================================  ==================  ==========================
-Row     SRAMs, west to east                 Orientation         Position
-======  ==================================  ==================  ==========================
-north   grid0, grid1, grid2                 R0                  from the core's west edge,
-                                                                at the core's top edge
-middle  capture, bank0, bank1, grid3        R0, grid3 MX        from the core's west edge,
-                                                                top edges aligned
-south   spectrum, replica A, replica B      MX                  from x = 290 um, at the
-                                                                core's bottom edge
-======  ==================================  ==================  ==========================
-
-Port 0 of every SRAM faces a channel. In R0 its pins lie on the bottom
-edge, so the grids of the north row are read and written from the upper
-channel, and the capture SRAM and the banks are written from the lower
-channel. The banks' port 1 pins (the butterfly reads) lie on their top edge
-and face the upper channel. grid3 is mirrored so that its port 0 faces the
-upper channel with the combiner and the tracker, and the south row is
-mirrored so that the spectrum and replica ports face the lower channel with
-the spectral multiplier. The west pins of capture and the unused port 1
-pins of the outer rows are reached through the 10 um margin of the die.
-
-Each SRAM's top edge lies 0.8 um above a multiple of the global router's
-6.9 um tiles, because other offsets left the SRAM's pins in overflowing
-tiles. The north row therefore stands up to 6.9 um below the core's top
-edge (0.74 um here) and the south row 1.18 um above its bottom edge, both
-within their halos.
+which would be too narrow for a tap. The gaps carry wires only. grid0 is
+mirrored so that its control end faces the gap to grid1 and not the core's
+west edge, where only the die margin would reach it.
 
 =========  ======  ===========================  ===========================
 SRAM       Orient  Lower left (um)              Upper right (um)
 =========  ======  ===========================  ===========================
-grid0      R0      (10.12, 1,260.96)            (693.22, 1,677.50)
-grid1      R0      (733.22, 1,260.96)           (1,416.32, 1,677.50)
-grid2      R0      (1,456.32, 1,260.96)         (2,139.42, 1,677.50)
-capture    R0      (10.12, 639.96)              (693.22, 1,056.50)
-bank0      R0      (733.22, 659.00)             (1,213.00, 1,056.50)
-bank1      R0      (1,253.00, 659.00)           (1,732.78, 1,056.50)
-grid3      MX      (1,772.78, 639.96)           (2,455.88, 1,056.50)
+grid0      MY      (10.12, 1,254.06)            (693.22, 1,670.60)
+grid1      R0      (733.22, 1,254.06)           (1,416.32, 1,670.60)
+grid2      R0      (1,456.32, 1,254.06)         (2,139.42, 1,670.60)
+capture    MYR90   (10.12, 493.18)              (426.66, 1,176.28)
+grid3      MXR90   (2,098.74, 475.68)           (2,515.28, 1,158.78)
+bank0      R0      (762.92, 672.80)             (1,242.70, 1,070.30)
+bank1      R0      (1,282.70, 672.80)           (1,762.48, 1,070.30)
 spectrum   MX      (290.00, 12.06)              (973.10, 428.60)
 replica A  MX      (1,013.10, 12.06)            (1,696.20, 428.60)
 replica B  MX      (1,736.20, 12.06)            (2,419.30, 428.60)
 =========  ======  ===========================  ===========================
 
-Channels
+Capture and grid3 stand against the west and east edges, so they are
+turned by 90 degrees to bring the long edge with port 0 towards the
+interior. Capture stands flush with the core's west edge and at least 60 um above the south row.
+The slot between capture and the spectrum SRAM is the only way from the
+strip above the keep-out to the interior, and it carries the sample nets
+and the end pins of both SRAMs. grid3 stands flush with the core's east
+edge at the bottom of its column, 40 um above the south row, so that the
+neck between grid2 and grid3 is as high as it can be. Both are then moved
+up to the first position at which their met5 supply pieces clear the
+chip-pitch straps (see `Power grid`_). Capture moves by 4.58 um and grid3 by
+7.08 um, which leaves a slot of 64.58 um under capture and a neck
+95.28 um high and 40.68 um long.
+
+The top edges of the north row, the south row and the banks lie 0.8 um
+above a multiple of the global router's 6.9 um tiles, because other offsets
+left the SRAMs' pins in overflowing tiles. The north row therefore stands
+2.20 um below the core's top edge and the south row 1.18 um above its
+bottom edge, both within their halos. The turned SRAMs are placed by the
+met5 rule instead.
+
+Interior
 --------
 
-The lower channel holds the sample input registers, the capture write, the
-NCO, the spectral multiplier with the fused first inverse stage, the
-spectrum copy and the write side of the FFT. The upper channel holds the
-read side and datapath of the FFT, the twiddle table, the combiner and the
-tracker, and it continues into the room east of the north row. The height of the
-channels is set by their wires rather than their cells. With the tree of
-run ``cts-1`` in a lower channel of 246 um and an upper one of 170 um, up
-to 592 and 567 nets crossed a vertical cut through them, against about 710
-and 490 tracks after derating, and the upper channel's wires spilled over
-the north row (``runs/congestion-3.rst``). The two channels therefore have
-the same height: 211 um below the middle row and 204 um above it, between
-the SRAM edges. In run ``place-5`` the upper channel's rows are then 0.58
-full, the lower channel's 0.50 and the room east of the north row 0.34.
-The middle row stands where that share puts it, moved to the nearest tile
-line. It ends 67.68 um short of the core's east edge, and the rows east of
-grid3's halo join the two channels at the APB end. Every row under a halo and every row narrower than 14 um is removed.
+The interior is the rectangle inside the ring's halos, from x = 446.66 to
+2,078.74 um and from y = 448.60 to 1,234.06 um (1,632 by 785 um). The
+netlist is flat, and the placer is given no region inside the interior.
+Since every SRAM port in use faces it, the logic follows the data
+flow:
 
-The netlist is flat, so the placer knows no units and would cut a
-datapath wherever its spreading put it. ``flow/channels.tcl`` therefore
-gives each cell a channel after a first placement. Registers take their
-unit's channel by name, SRAM pins and ports the channel that they face,
-and the other cells the side of the registers that their outputs reach,
-after which each cell moves to the side where more of its nets have pins.
-Cells on the wrong side move to the same x in their channel, and the
-timing-driven placement starts from there.
+* the sample input registers in the strip above the keep-out, and the
+  capture write logic beside capture's east face, where the NCO also reads
+  capture
+* the FFT datapath around the banks, each read register beside the port 1
+  pins that it reads and each write register beside the port 0 pins that
+  it writes
+* the spectral multiplier and the fused first inverse stage between the
+  south row and the banks' write edges
+* the combiner between the banks' read edges and the north row, reaching
+  grid3 on the east
+* the registers, the core side of the APB bridge and the SRAM windows in
+  the interior's east part
 
-Signals between the channels
-----------------------------
+Banks' island
+~~~~~~~~~~~~~
 
-The middle row has no routing capacity on met1 to met4, so every signal
-between the channels crosses it in a passage: the three 40 um gaps and the
-strip east of grid3. The global router does not detour a wire hundreds of
-microns sideways to a gap by itself, and leaves it over the SRAMs instead.
-``flow/crossings.tcl`` therefore cuts every net with pins in both channels
-by two buffers, one at each end of a passage and in one column, so that
-the wire between them is a straight two-pin net down the passage that
-repair leaves alone. A net takes the passage with the least sideways wire
-for both of its halves that has room. A passage carries met2 tracks at
-0.46 um and met4 tracks at 0.92 um. The global route derates met2 by 5%
-and met4 not at all, since met4 carries no cell pin and the gaps hold no
-cell (met1 and met3 by 15%). With these values a passage carries about 3.2
-tracks a micron, less 3 um next to each SRAM edge, where the SRAMs'
-obstructions reach into the first tile. A gap gives crossings 80% of its
-tracks, since the side pins of the middle row need the rest. The strip
-east of grid3 holds rows, and its cells' pins and wires take tracks there,
-so it gives crossings half of its own. Repair and the tree builder put
-buffers over the middle row too, and ``flow/settle.tcl`` moves each such
-cell to the channel where more of its nets' pins lie before it is
-legalized, so that repair makes no new crossing.
+bank0 and bank1 stand upright side by side, 40 um apart. Their halos cover
+the gap, so it holds no row and carries wires only. The pair is centred
+across the interior, which leaves 296.26 um between each bank's halo and
+the interior's side. Vertically, the free height of the interior (its
+height less the island with its halos, 347.96 um) is shared out with 58%
+below the island, since the spectral multiplier and the FFT write side
+below it have more logic than the read side and the combiner above it.
+The banks' top edge then moves to the nearest tile line. This puts
+204.20 um below the island's halo and 143.76 um above it. The share can
+be set by ``BANK_SHARE`` for a global-route trial.
 
-=====================  ======================  =========  ===========================
-Passage                x (um)                  Crossings  Of them in run ``place-10``
-=====================  ======================  =========  ===========================
-capture to bank0       693.22 to 733.22        85         79
-bank0 to bank1         1,213.00 to 1,253.00    85         85
-bank1 to grid3         1,732.78 to 1,772.78    85         85
-east of grid3          2,455.88 to 2,523.56    97         84
-=====================  ======================  =========  ===========================
+APB corner
+----------
 
-The FFT write-back, the banks' port 1 address bits on their bottom edges,
-the host accesses of the capture and replica SRAMs, the combiner's lags,
-the scan enable and the settings from the registers cross. The spectrum
-copy reads the banks on port 0, beside the spectrum SRAM, so that it does
-not cross. With the platform's 20% derating on every layer the global
-route overflowed over the middle row by 11,152 (run ``groute-12``). With
-the derating above and these shares it overflows by 194, with none over
-the middle row (run ``groute-16``, ``runs/congestion-4.rst``). The
-rotation of the spectral multiplier is still split over the middle row by
-the timing-driven placement, and its paths cross up to three times.
+The corner east of grid2 and above grid3 joins the interior only through
+the neck between grid2's bottom edge and grid3's top edge. It is the
+exclusive fence ``apb_corner``, from (2,159.42, 1,178.78) to
+(2,515.28, 1,672.80) um, between the halos of both SRAMs and the core's
+corner. Its cells stay in it, and every other cell stays out.
+
+The fence holds the APB end of the bridge: every register of ``u_apb`` and
+``u_apb_reset`` that is clocked by ``apb_pclk``, and every other cell of
+them that drives no ``core_clk`` register directly. Cells whose outputs
+reach only these cells, the APB pins and the pins of scan chain 7 join it
+as well (see `Placement`_). The registers, the core side of the bridge and
+the SRAM windows stand in the interior.
+
+Every net with pins both in the fence and outside it runs through the neck.
+``flow/place.tcl`` counts these nets on the placed design, taking the east
+pins as inside, and writes the count to the placement report as ``nets
+through the neck``. The count must stay below 120.
+
+Sample strip
+------------
+
+The strip above the keep-out is the exclusive fence ``sample_strip``, from
+(10.12, 250.00) to (270.00, 473.18) um, between the keep-out, the spectrum
+SRAM's halo and capture's halo. It holds the 25 sample input registers,
+which are the registers that ``sample_valid`` and ``sample_data`` drive,
+and the cells whose outputs reach only them and the sample pins.
+``flow/floorplan.tcl`` stops with an error if a sample pin drives anything
+but a register. The capture write logic stands beside capture's east face,
+and the strip reaches it through the slot under capture.
+
+Pins
+----
+
+Pins lie on met3 on the west and east edges and on met2 on the north edge.
+Each group is spread evenly over its span in the order listed, and the
+south edge carries no pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 55 35
+
+   * - Edge
+     - Pins, in order
+     - Span (um)
+   * - west
+     - ``core_clk``, ``core_rst_n``, ``sample_valid``, ``sample_data[0]``
+       to ``sample_data[23]``
+     - y 250.00 to 473.18, the sample strip
+   * - north
+     - ``irq``, ``report_valid``, ``report_ready``, ``report_data[0]`` to
+       ``report_data[47]``
+     - x 1,416.32 to 1,456.32, the gap between grid1 and grid2
+   * - east
+     - ``scan_en``, ``scan_mode``, ``scan_in[0]`` to ``scan_in[7]``,
+       ``scan_out[0]`` to ``scan_out[7]``, ``apb_pclk``, ``apb_presetn``,
+       ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pready``,
+       ``apb_pslverr``, then ``apb_paddr``, ``apb_pwdata`` and
+       ``apb_prdata``, each from bit 0
+     - y 1,178.78 to 1,672.80, the APB corner
+
+Keep-out
+--------
+
+The keep-out is the square of 250 by 250 um at the die's south-west corner.
+It has routing obstructions on met1 to met4, no rows and a hard placement
+blockage, so neither cells, signal wires, met1 rails nor met4 straps enter
+it. Only the met5 supply straps cross it.
+
+The strip between the keep-out and the spectrum SRAM's halo (x from 250 to
+270 um, up to y = 250 um) has no rows and a hard placement blockage too.
+With the halo beside it, it leaves a path 40 um wide and free of cells from
+the south edge to the sample strip. That is the route of the sample bus in
+the ECO revision, which moves the sample pins to the south edge east of the
+keep-out.
+
+The floorplan only removes the rows there. Both placement blockages are
+added after global placement, because the placer counts a placement
+blockage's area against every fence, wherever the blockage lies, and the
+sample strip's fence then diverged (GPL-0307). With no rows there, no cell
+is placed there in the meantime.
+
+Power grid
+----------
+
+The supply nets are ``VDD`` and ``VSS``, as the platform names them.
+
+=====  ===========  =======  =========  ===================================
+Layer  Direction    Width    Pitch      Use
+=====  ===========  =======  =========  ===================================
+met1   east-west    0.48 um  2.72 um    rails along the rows
+met4   north-south  1.6 um   27.14 um   straps between the SRAMs, none over
+                                        the SRAMs or the keep-out
+met5   east-west    1.6 um   27.2 um    straps at the chip grid's pitch from
+                                        the west to the east edge of the
+                                        die, the block's supply pins
+=====  ===========  =======  =========  ===================================
+
+The met5 straps of the two nets alternate every 13.6 um, starting with
+``VSS`` 13.6 um above the core's bottom edge, so each net has a strap every
+27.2 um. They run over the SRAMs and the keep-out and end on the die's west
+and east edges, where the chip grid continues. The supply pins ``vccd1``
+and ``vssd1`` of every SRAM are met4 bands along its two short edges. On an
+upright SRAM they run north to south, and they are joined by vias to every
+met5 strap of their net that crosses them.
+
+On a turned SRAM the bands run east to west, beside the met5 straps. A met4
+strap would short the outer band to the inner one, and a met5 strap would
+land on a band only by chance. Each band of a turned SRAM therefore gets a
+met5 piece of its own width, joined to it by vias every 10 um along its
+length and carried 80 um into the interior, where it takes a via to every
+met4 strap of its net that it crosses. The power grid stage stops unless
+every turned SRAM has four pieces. For the pieces to be legal, the
+floorplan places capture and grid3 at the first position, in steps of
+0.01 um upwards, where each piece clears every met5 strap of the other net by
+the 1.6 um spacing of met5, and either merges with a strap of its own net
+or clears it as well. ``check_power_grid`` must find every shape of both
+nets connected.
+
+Static drop
+~~~~~~~~~~~
+
+The straps are fed only at their west and east ends. A strap of length L
+and width W, fed at both ends and loaded evenly with a current I, drops
+I R / 8 at its middle, where R = 0.0285 ohm/sq x L / W on met5. A strap
+across the die (2,525.52 um by 1.6 um) has 45.0 ohm. A met4 strap feeds
+every rail each 27 um, so the rails add little to the drop. The limit is
+2% of 1.8 V (36 mV) on each rail, counting 6 mW for each SRAM, and the
+figure is the static IR check of sign-off at the power of the sustained
+workload.
+
+Placement
+---------
+
+``flow/place.tcl`` places the standard cells in these steps:
+
+1. Taps (``tapvpwrvgnd_1``) every 14 um, in a checkerboard.
+2. One tie cell for each load of a constant, placed 5 um from it, instead
+   of the few tie cells that synthesis shares between the SRAM pins all
+   round the ring. ``conb_1`` keeps one free site on each side, because a
+   tie cell that abuts some cells breaks the npc.2 rule.
+3. Timing-driven global placement at a target density of 0.69.
+4. The placement blockages of the keep-out and the ECO strip.
+5. Every clock gate moved to the centre of the registers that it clocks.
+   The placer puts a gate beside the logic of its enable, which can be far
+   from its registers, and its gated clock would then run ahead of the
+   tree.
+6. Scan stitching, by location (see `Scan chains`_).
+7. A ``buf_4`` at every port, electrical repair, legalization and
+   ``optimize_mirroring``.
+
+After every step that adds cells, ``flow/fences.tcl`` closes the two fences
+again, and the clock tree stage does the same before each legalization,
+because a new cell belongs to no fence and legalization would move it out.
+The closure takes every unfenced combinational cell within three nets of a
+fence, through nets of at most 64 pins, and then drops every candidate with
+an output that reaches a cell or a port outside the fence, until none is
+left. The fence's own ports are the sample pins for ``sample_strip``, and
+the APB pins with ``scan_in[7]`` and ``scan_out[7]`` for ``apb_corner``.
 
 Scan chains
 -----------
@@ -200,129 +340,54 @@ Chain  Clock       Flops
 Clock tree
 ----------
 
-Each clock gate is placed at the centre of the registers that it clocks
-after the timing-driven placement, so that no gated clock crosses the
-middle row ahead of its tree. ``flow/cts.tcl`` builds one tree for each
-clock with ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` on met3 and met4. The tree builder gives
-the SRAMs and the clock gates a coarse tree of their own, so the SRAM clock
+``flow/cts.tcl`` builds one tree for each clock with ``clkbuf_4``,
+``clkbuf_8`` and ``clkbuf_16`` on met3 and met4. The tree builder gives the
+SRAMs and the clock gates a coarse tree of their own, so the SRAM clock
 pins are taken off ``core_clk`` before the tree is built and each is hung
 afterwards, through a ``clkbuf_8`` at the pin, on the nearest leaf buffer
 of the flops. A ``clkbuf_16`` beside each clock pin drives the wire to the
-root, and registers more than 150 um from their leaf buffer get a buffer
-of their own. The builder balances gated against free branches coarsely
-(1.9 ns of skew at the slow corner), so delay cells (``clkdlybuf4s*`` and
-small clock buffers) are put ahead of every subtree that arrives more than
-0.35 ns before the latest sink, in rounds, until none is left. The SDC is
-then read again with propagated clocks, so that the port budgets follow the
-tree, and setup and hold are repaired at both corners.
+root. Registers more than 150 um from the driver of their clock net get a
+``clkbuf_8`` for each group within 100 um, and these buffers share a
+``clkbuf_16`` beside the driver. The builder balances gated against free
+branches only coarsely, so delay cells (``clkdlybuf4s*`` and small clock
+buffers) are put ahead of every subtree that arrives more than 0.35 ns
+before the latest sink, in rounds, until none is left. The SDC is then read
+again with propagated clocks, so that the port budgets follow the tree, and
+setup and hold are repaired at both corners.
 
-=============================  ======================  =====================
-Figure, run ``cts-1``          ss_100C_1v60            ff_n40C_1v95
-=============================  ======================  =====================
-core_clk insertion             5.31 to 5.69 ns         2.05 to 2.27 ns
-core_clk skew, SRAMs included  0.379 ns                0.213 ns
-apb_pclk skew                  0.495 ns                0.187 ns
-setup WNS, placed              +0.097 ns               +4.564 ns
-hold WNS, placed               +0.304 ns               +0.042 ns
-=============================  ======================  =====================
+``scripts/clock_skew.tcl`` measures the skew of ``core_clk`` on the routed
+database with extracted parasitics, at one corner and mode a session, and
+fails over 0.6 ns.
 
-The figures are read on placement parasitics. ``scripts/clock_skew.tcl``
-measures the skew of ``core_clk`` on the routed database with extracted
-parasitics, at one corner and mode a session, and fails over 0.6 ns.
+Global route
+------------
 
-Keep-out
---------
+Signals are routed on met1 to met4 and clock nets on met3 and met4. The
+global route leaves part of each layer's tracks unused, as set in
+``flow/common.tcl``.
 
-The keep-out is the square of 250 by 250 um at the die's south-west corner.
-It has a hard placement blockage, routing obstructions on met1 to met4 and
-no rows, so neither cells, met1 rails nor met4 straps enter it. Only the
-met5 supply straps cross it.
+=====  ========
+Layer  Derating
+=====  ========
+met1   0.45
+met2   0.35
+met3   0.15
+met4   0.10
+=====  ========
 
-The strip between the keep-out and the spectrum SRAM's halo (x from 250 to
-270 um, up to y = 250 um) has a hard placement blockage and no rows either.
-With the halo beside it, it leaves a channel 40 um wide and free of cells
-from the south edge to the lower channel, where the sample input registers
-sit. That is the route of the sample bus in the ECO revision, which moves
-the sample pins to the south edge east of the keep-out.
+met1 holds the cells' pins and rails and met2 their pin access, so these
+two layers keep the larger share free. In run ``route-2``, with 15%
+derating, the global route packed met1 to 85% of its tracks, and the
+detailed router could not realize it (13,079 met1 shorts).
 
-Pins
-----
+First floorplan
+---------------
 
-Pins lie on met3 on the west and east edges and on met2 on the north edge.
-Each group is spread evenly over its span in the order listed, and the
-south edge carries no pin.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 55 35
-
-   * - Edge
-     - Pins, in order
-     - Span (um)
-   * - west
-     - ``core_clk``, ``core_rst_n``, ``sample_valid``, ``sample_data[0]``
-       to ``sample_data[23]``
-     - y 448.60 to 626.86, the lower channel
-   * - north
-     - ``irq``, ``report_valid``, ``report_ready``, ``report_data[0]`` to
-       ``report_data[47]``
-     - x 2,159.42 to 2,519.42, east of the north row
-   * - east
-     - ``scan_en``, ``scan_mode``, ``scan_in[0]`` to ``scan_in[7]``,
-       ``scan_out[0]`` to ``scan_out[7]``
-     - y 448.60 to 626.86, the lower channel
-   * - east
-     - ``apb_pclk``, ``apb_presetn``, ``apb_psel``, ``apb_penable``,
-       ``apb_pwrite``, ``apb_pready``, ``apb_pslverr``, then ``apb_paddr``,
-       ``apb_pwdata`` and ``apb_prdata``, each from bit 0
-     - y 1,083.40 to 1,675.52, the upper channel and the room east of the
-       north row
-
-Power grid
-----------
-
-The supply nets are ``VDD`` and ``VSS``, as the platform names them.
-
-=====  ===========  =======  =========  ===================================
-Layer  Direction    Width    Pitch      Use
-=====  ===========  =======  =========  ===================================
-met1   east-west    0.48 um  2.72 um    rails along the rows
-met4   north-south  1.6 um   27.14 um   straps between the SRAMs, none over
-                                        the SRAMs or the keep-out
-met5   east-west    1.6 um   27.2 um    straps at the chip grid's pitch from
-                                        the west to the east edge of the
-                                        die, the block's supply pins
-=====  ===========  =======  =========  ===================================
-
-The met5 straps run over the SRAMs and the keep-out and end on the die's
-west and east edges, where the chip grid continues. Each SRAM's supply
-pins ``vccd1`` and ``vssd1`` are met4 rings, joined by vias to every met5
-strap that crosses their west and east sides. ``check_power_grid`` finds
-every shape of both nets connected.
-
-Static drop
-~~~~~~~~~~~
-
-The straps are fed only at their west and east ends. A strap of length L
-and width W, fed at both ends and loaded evenly with a current I, drops
-I R / 8 at its middle, where R = 0.0285 ohm/sq x L / W on met5.
-
-==============================================  ============
-Quantity                                        Value
-==============================================  ============
-straps of each net                              62
-strap resistance, 2,529.60 um / 1.6 um          45.1 ohm
-SRAMs, 10 x 6 mW                                60 mW
-standard cells, estimate (below)                361 mW
-current of each rail                            234 mA
-current of each strap                           3.8 mA
-drop at the middle of a strap                   21 mV (1.2%)
-==============================================  ============
-
-The standard cells are taken at 361 mW, the figure that OpenSTA gives at
-the typical corner on the placed design with its default activity (0.1 at
-the inputs, propagated through the logic) and ideal clocks. That is an upper bound until
-the activity of the sustained workload is known. The met1 rails and met4
-straps add less than 0.1 mV, because a met4 strap feeds every rail each
-27 um. The drop of each rail is within the specification's 2% (36 mV). The
-sign-off figure is taken at the power of the sustained workload.
+The first floorplan put capture, bank0, bank1 and grid3 in a middle row
+across the whole core, between two channels about 205 um high. Its route,
+run ``route-2``, could not be closed. Every signal between the channels
+crossed the middle row in 40 um passages (336 crossings in its placement),
+and the detailed route ended with 17,051 short markers, 13,079 of them on
+met1, because the channels lacked horizontal tracks. The rotation of the
+spectral multiplier, which the placer had split over the middle row, failed
+setup by 4.483 ns. The ring replaced it.

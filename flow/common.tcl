@@ -11,11 +11,18 @@ set report_dir $build_dir/reports
 set signal_layers met1-met4
 set clock_layers met3-met4
 
+# met5 supply straps, at the chip grid's pitch from the core's bottom edge
+set met5_pitch 27.2
+set met5_offset 13.6
+set met5_width 1.6
+set met5_spacing 1.6
+
 # global-route derating of the signal layers
-# met4 carries no cell pins, and met2 and the horizontal layers keep a
-# small share for pin access. The platform's 20% on every layer left the
-# passages of the middle row short of tracks (runs groute-13 and groute-14).
-set route_derating {met1 0.15 met2 0.05 met3 0.15 met4 0.0}
+# met1 holds the cells' pins and rails, and met2 their pin access, so the
+# global route leaves them the larger share. The detailed router could not
+# realize a global route that used nearly all of met1 and met2 (run
+# route-2, 13,079 met1 shorts).
+set route_derating {met1 0.45 met2 0.35 met3 0.15 met4 0.10}
 set sdc_file constraints/acq_func.sdc
 file mkdir $report_dir
 

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/fences.tcl
 load_design $build_dir/4_place.odb
 
 set block [ord::get_db_block]
@@ -25,8 +26,6 @@ foreach pin $sram_clock_pins {
 }
 
 # tree
-# conb_1 keeps its padding, since the tree's buffers are legalized below.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
@@ -180,9 +179,8 @@ foreach port {core_clk apb_pclk} {
 }
 
 # legal placement of the tree
-source flow/settle.tcl
-settle_middle_row
-detailed_placement
+close_fences
+legalize
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -338,25 +336,18 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 
 # legal placement
-detailed_placement
+close_fences
+legalize
 estimate_parasitics -placement
 
 # timing repair
-# Repair stops on a net that it may not touch (ODB-0373), so the passage
-# wires are freed and the passage buffers are held instead.
-foreach inst [$block getInsts] {
-  if {[string match "crossing_*" [$inst getName]]} {
-    $inst setDoNotTouch 1
-    [[$inst findITerm X] getNet] setDoNotTouch 0
-  }
-}
 set instance_count [llength [$block getInsts]]
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05
 set repair_count [expr {[llength [$block getInsts]] - $instance_count}]
 
-settle_middle_row
-detailed_placement
+close_fences
+legalize
 optimize_mirroring
 check_placement -verbose
 write_db $build_dir/5_cts.odb

@@ -33,19 +33,20 @@ proc find_sram {role} {
 }
 
 set srams {}
-foreach role {grid0 grid1 grid2 capture bank0 bank1 grid3 spectrum replica_a replica_b} {
+foreach role {grid0 grid1 grid2 grid3 capture bank0 bank1 spectrum replica_a replica_b} {
   set inst [find_sram $role]
   dict set srams $role inst $inst
   dict set srams $role width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
   dict set srams $role height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
 }
 set sram_height [dict get $srams grid0 height]
+set sram_width [dict get $srams grid0 width]
 
-# SRAM top edges
-# Each SRAM's top edge lies 0.8 um above a multiple of the global router's
-# 6.9 um tiles, since other offsets left its pins in overflowing tiles. The
-# north and south rows therefore stand up to 6.9 um off the core's edge, in
-# a strip that their halos cover.
+# SRAM edges on the global router's tiles
+# An SRAM's top edge lies 0.8 um above a multiple of the 6.9 um tiles, since
+# other offsets left its pins in overflowing tiles. The north and south rows
+# therefore stand up to 6.9 um off the core's edge, in a strip that their
+# halos cover.
 set tile 6.9
 set tile_offset 0.8
 proc tile_line {y rounding} {
@@ -53,14 +54,76 @@ proc tile_line {y rounding} {
   return [expr {$tile * [tcl::mathfunc::$rounding [expr {($y - $tile_offset) / $tile}]] + $tile_offset}]
 }
 
+# supply bands of a turned SRAM
+# Turned by 90 degrees, an SRAM's met4 ring sides become east-west bands
+# along its short edges, parallel to the met5 straps. Each band gets a met5
+# piece of its own width in the power grid stage, so the SRAM stands where
+# every piece clears the straps of the other net by met5's spacing and
+# either merges with a strap of its own net or clears it too.
+proc turned_bands {role orientation} {
+  global srams dbu
+  set master [[dict get $srams $role inst] getMaster]
+  set width [expr {double([$master getWidth]) / $dbu}]
+  set bands {}
+  foreach pin {vccd1 vssd1} net {VDD VSS} {
+    foreach mpin [[$master findMTerm $pin] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "met4"} {
+          continue
+        }
+        set x1 [expr {double([$box xMin]) / $dbu}]
+        set x2 [expr {double([$box xMax]) / $dbu}]
+        if {$orientation eq "MYR90"} {
+          lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+        }
+        lappend bands [list $net $x1 $x2]
+      }
+    }
+  }
+  return $bands
+}
+
+proc met5_clear {bands bottom} {
+  global met5_pitch met5_offset met5_width met5_spacing core_bottom
+  foreach band $bands {
+    lassign $band net y1 y2
+    set y1 [expr {$bottom + $y1}]
+    set y2 [expr {$bottom + $y2}]
+    set first [expr {int(floor(($y1 - $core_bottom - $met5_offset) / ($met5_pitch / 2))) - 2}]
+    for {set k $first} {$k <= $first + 5} {incr k} {
+      set centre [expr {$core_bottom + $met5_offset + $k * $met5_pitch / 2}]
+      set strap_net [expr {$k % 2 == 0 ? "VSS" : "VDD"}]
+      set gap [expr {max($centre - $met5_width / 2 - $y2, $y1 - $centre - $met5_width / 2)}]
+      if {$strap_net ne $net && $gap < $met5_spacing - 1e-6} {
+        return 0
+      }
+      if {$strap_net eq $net && $gap > 1e-6 && $gap < $met5_spacing - 1e-6} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc clear_bottom {role orientation bottom} {
+  set bands [turned_bands $role $orientation]
+  set step 0.01
+  for {set i 0} {$i < 2720} {incr i} {
+    set y [expr {$bottom + $i * $step}]
+    if {[met5_clear $bands $y]} {
+      return [expr {round($y * 100) / 100.0}]
+    }
+  }
+  error "no position clears the met5 straps for $role"
+}
+
 # outline
 # The die is a whole number of rows high and 1.5 times as wide. Its core
-# starts on the site grid inside the 10 um margin, at (10.12, 10.88), and
-# ends 10.88 um below the die's top. The placeable area is the core less the
-# keep-out and less every SRAM grown by its 20 um halo, where the halo lies
-# inside the core. Taps come to 1.64% of it at the platform's checkerboard
-# distance of 14 um. The height chosen is the one whose utilization is
-# nearest the target.
+# starts on the site grid inside the 10 um margin, at (10.12, 10.88). The
+# placeable area is the core less the keep-out and less every SRAM grown by
+# its 20 um halo, where the halo lies inside the core. Taps come to 1.64% of
+# it at the platform's checkerboard distance of 14 um. The height chosen is
+# the one whose utilization is nearest the target.
 set utilization 0.46
 set margin 10.0
 set halo 20.0
@@ -72,28 +135,112 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_left [expr {$site_width * ceil($margin / $site_width)}]
 set core_bottom [expr {$row_height * ceil($margin / $row_height)}]
-set south_top [tile_line [expr {$core_bottom + $sram_height}] ceil]
 
-proc placeable_area {die_height} {
-  global srams halo margin keepout core_left core_bottom south_top sram_height
-  set core_top [expr {$die_height - $core_bottom}]
+# The south row starts east of the keep-out and the sample bus's strip.
+# Capture stands at least 60 um above it, so that the slot between them
+# carries the sample nets and both SRAMs' end pins, and grid3 stands at the
+# bottom of its column, so that the neck between grid2 and grid3 is as high
+# as it can be.
+set south_left 290.0
+set slot 60.0
+set south_top [tile_line [expr {$core_bottom + $sram_height}] ceil]
+set capture_bottom [clear_bottom capture MYR90 [expr {$south_top + $slot}]]
+set grid3_bottom [clear_bottom grid3 MXR90 [expr {$south_top + $gap}]]
+
+# The banks' island is centred across the interior. Below it stand the
+# spectral multiplier with the fused first inverse stage and the FFT write
+# side, above it the FFT read side and the combiner, and the lower part
+# gets the larger share of the height for its larger logic.
+set bank_gap 40.0
+set bank_share 0.58
+if {[info exists ::env(BANK_SHARE)]} {
+  set bank_share $::env(BANK_SHARE)
+}
+
+proc plan_srams {die_height} {
+  global srams halo gap core_left core_bottom row_height margin south_left south_top
+  global capture_bottom grid3_bottom bank_gap bank_share sram_width sram_height site_width
+  set die_width [expr {1.5 * $die_height}]
+  set core_right [expr {$core_left + $site_width * floor(($die_width - $margin - $core_left) / $site_width)}]
+  set core_top [expr {$core_bottom + $row_height * floor(($die_height - $margin - $core_bottom) / $row_height)}]
   set north_top [tile_line $core_top floor]
-  set area [expr {(1.5 * $die_height - $margin - $core_left) * ($core_top - $core_bottom) \
-    - ($keepout - $core_left) * ($keepout - $core_bottom)}]
-  dict for {role sram} $srams {
-    set width [expr {[dict get $sram width] + 2 * $halo}]
-    set height [expr {[dict get $sram height] + 2 * $halo}]
-    if {$role in {grid0 grid1 grid2}} {
-      set height [expr {$height - $halo + $core_top - $north_top}]
-    } elseif {$role in {spectrum replica_a replica_b}} {
-      set height [expr {$height - $halo + $south_top - $sram_height - $core_bottom}]
-    }
-    if {$role in {grid0 capture}} {
-      set width [expr {$width - $halo}]
-    }
-    set area [expr {$area - $width * $height}]
+  set plan {}
+
+  set x $core_left
+  foreach role {grid0 grid1 grid2} orientation {MY R0 R0} {
+    dict set plan $role [list $x [expr {$north_top - $sram_height}] $orientation]
+    set x [expr {$x + $sram_width + $gap}]
   }
-  return $area
+  set x $south_left
+  foreach role {spectrum replica_a replica_b} {
+    dict set plan $role [list $x [expr {$south_top - $sram_height}] MX]
+    set x [expr {$x + $sram_width + $gap}]
+  }
+  dict set plan capture [list $core_left $capture_bottom MYR90]
+  dict set plan grid3 [list [expr {$core_right - $sram_height}] $grid3_bottom MXR90]
+
+  set interior_left [expr {$core_left + $sram_height + $halo}]
+  set interior_right [expr {$core_right - $sram_height - $halo}]
+  set interior_bottom [expr {$south_top + $halo}]
+  set interior_top [expr {$north_top - $sram_height - $halo}]
+  set bank_width [dict get $srams bank0 width]
+  set bank_height [dict get $srams bank0 height]
+  set x [expr {($interior_left + $interior_right - 2 * $bank_width - $bank_gap) / 2}]
+  set free [expr {$interior_top - $interior_bottom - 2 * $halo - $bank_height}]
+  set top [tile_line [expr {$interior_bottom + $halo + $bank_share * $free + $bank_height}] round]
+  foreach role {bank0 bank1} {
+    dict set plan $role [list $x [expr {$top - $bank_height}] R0]
+    set x [expr {$x + $bank_width + $bank_gap}]
+  }
+  return $plan
+}
+
+proc sram_box {role location} {
+  global srams
+  lassign $location x y orientation
+  set width [dict get $srams $role width]
+  set height [dict get $srams $role height]
+  if {[string match *R90 $orientation]} {
+    lassign [list $height $width] width height
+  }
+  return [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+}
+
+# placeable area of a plan, by a grid of 1 um squares
+proc placeable_area {die_height} {
+  global halo margin keepout core_left core_bottom row_height site_width
+  set core_right [expr {$core_left + $site_width * floor((1.5 * $die_height - $margin - $core_left) / $site_width)}]
+  set core_top [expr {$core_bottom + $row_height * floor(($die_height - $margin - $core_bottom) / $row_height)}]
+  set blocked [list [list $core_left $core_bottom $keepout $keepout]]
+  dict for {role location} [plan_srams $die_height] {
+    lassign [sram_box $role $location] x1 y1 x2 y2
+    lappend blocked [list [expr {max($x1 - $halo, $core_left)}] [expr {max($y1 - $halo, $core_bottom)}] \
+      [expr {min($x2 + $halo, $core_right)}] [expr {min($y2 + $halo, $core_top)}]]
+  }
+  set xs {}
+  set ys {}
+  foreach box $blocked {
+    lassign $box x1 y1 x2 y2
+    lappend xs $x1 $x2
+    lappend ys $y1 $y2
+  }
+  set xs [lsort -real -unique $xs]
+  set ys [lsort -real -unique $ys]
+  set covered 0.0
+  for {set i 1} {$i < [llength $xs]} {incr i} {
+    for {set j 1} {$j < [llength $ys]} {incr j} {
+      set cx [expr {([lindex $xs $i-1] + [lindex $xs $i]) / 2}]
+      set cy [expr {([lindex $ys $j-1] + [lindex $ys $j]) / 2}]
+      foreach box $blocked {
+        lassign $box x1 y1 x2 y2
+        if {$cx > $x1 && $cx < $x2 && $cy > $y1 && $cy < $y2} {
+          set covered [expr {$covered + ([lindex $xs $i] - [lindex $xs $i-1]) * ([lindex $ys $j] - [lindex $ys $j-1])}]
+          break
+        }
+      }
+    }
+  }
+  return [expr {($core_right - $core_left) * ($core_top - $core_bottom) - $covered}]
 }
 
 proc planned_utilization {rows} {
@@ -105,7 +252,7 @@ proc planned_utilization {rows} {
   return [expr {$cell_area / $area + $tap_share}]
 }
 
-set rows 1
+set rows 400
 while {[planned_utilization $rows] > $utilization} {
   incr rows
 }
@@ -125,54 +272,27 @@ set core [$block getCoreArea]
 set core_right [expr {double([$core xMax]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
 
-# The middle row holds two 512x32 and two 256x32 SRAMs with three gaps.
-set middle_row_width [expr {3 * $gap}]
-foreach role {capture bank0 bank1 grid3} {
-  set middle_row_width [expr {$middle_row_width + [dict get $srams $role width]}]
-}
-if {$core_right - $core_left < $middle_row_width} {
-  error [format "the core is %.2f um wide at %.0f%%, less than the middle row's %.2f um: the SRAM rows must be redesigned" \
-    [expr {$core_right - $core_left}] [expr {100 * $utilization}] $middle_row_width]
-}
-
-# SRAM rows
-proc place_row {roles x top orientation} {
-  global srams gap
-  foreach role $roles {
-    set inst [dict get $srams $role inst]
-    set bottom [expr {$top - [dict get $srams $role height]}]
-    place_macro -macro_name [$inst getName] -location [list $x $bottom] -orientation $orientation -exact
-    $inst setPlacementStatus FIRM
-    dict set srams $role box [list $x $bottom [expr {$x + [dict get $srams $role width]}] $top]
-    set x [expr {$x + [dict get $srams $role width] + $gap}]
-  }
+# SRAMs
+set plan [plan_srams $die_height]
+dict for {role location} $plan {
+  set inst [dict get $srams $role inst]
+  lassign $location x y orientation
+  # placed by its bounding box, which place_macro checks unturned
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  set box [$inst getBBox]
+  $inst setLocation [expr {2 * round($x * $dbu) - [$box xMin]}] [expr {2 * round($y * $dbu) - [$box yMin]}]
+  $inst setPlacementStatus FIRM
+  dict set srams $role box [sram_box $role $location]
 }
 
-set north_top [tile_line $core_top floor]
-set south_left 290.0
-
-# The lower channel carries the NCO, the spectral multiplier with the fused
-# first inverse stage, the capture write and the FFT write side. The upper
-# channel has the FFT read side, twiddles, combiner and the grids' buses,
-# and the tracker's room east of the north row. The channels' share of the
-# row height follows their wires, not their cells. After the tree of run
-# cts-1 (lower share 0.57), up to 567 nets crossed a vertical cut through
-# the upper channel and 592 through the lower one, which has 1.45 times the
-# height, and the upper channel's wires spilled over the north row. Both
-# channels therefore get the same height.
-set lower_share 0.50
-set channels [expr {$north_top - $sram_height - $south_top - $sram_height - 4 * $halo}]
-set middle_bottom [expr {$south_top + 2 * $halo + $lower_share * $channels}]
-set middle_top [tile_line [expr {$middle_bottom + $sram_height}] round]
-
-place_row {grid0 grid1 grid2} $core_left $north_top R0
-place_row {capture bank0 bank1} $core_left $middle_top R0
-place_row {grid3} [expr {[lindex [dict get $srams bank1 box] 2] + $gap}] $middle_top MX
-place_row {spectrum replica_a replica_b} $south_left $south_top MX
+proc box_of {role} {
+  global srams
+  return [dict get $srams $role box]
+}
 
 # keep-out
 set keepout_box [list 0 0 [expr {int($keepout * $dbu)}] [expr {int($keepout * $dbu)}]]
-odb::dbBlockage_create $block {*}$keepout_box
 foreach layer {met1 met2 met3 met4} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout_box
 }
@@ -183,17 +303,94 @@ foreach layer {met1 met2 met3 met4} {
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
 
 # The keep-out and the strip east of it up to the spectrum SRAM's halo have
-# a hard placement blockage and no rows. The strip is the route from the
-# south edge to the sample input registers.
+# no rows, and the placement stage blocks them. The strip is the route from
+# the south edge to the sample input registers.
 set strip [list [expr {int($core_left * $dbu)}] [expr {int($core_bottom * $dbu)}] \
-  [expr {int(([lindex [dict get $srams spectrum box] 0] - $halo) * $dbu)}] [expr {int($keepout * $dbu)}]]
-odb::dbBlockage_create $block {*}$strip
+  [expr {int(([lindex [box_of spectrum] 0] - $halo) * $dbu)}] [expr {int($keepout * $dbu)}]]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box xMax] <= [lindex $strip 2] && [$box yMin] < [lindex $strip 3]} {
     odb::dbRow_destroy $row
   }
 }
+
+# fences
+# The strip above the keep-out holds the sample input registers alone, and
+# the corner east of grid2 holds the APB end of the bridge alone, since the
+# neck between grid2 and grid3 is its only way to the interior.
+source flow/fences.tcl
+proc fence_um {name box} {
+  global dbu
+  return [fence $name [lmap value $box {expr {int(round($value * $dbu))}}]]
+}
+
+set sample_box [list $core_left $keepout [expr {[lindex [box_of spectrum] 0] - $halo}] [expr {[lindex [box_of capture] 1] - $halo}]]
+set corner_box [list [expr {[lindex [box_of grid2] 2] + $halo}] [expr {[lindex [box_of grid3] 3] + $halo}] $core_right $core_top]
+set sample_group [fence_um sample_strip $sample_box]
+set corner_group [fence_um apb_corner $corner_box]
+
+proc bus {name width} {
+  set bits {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+# The sample input registers are the flops that the sample ports drive.
+set members 0
+foreach port [concat sample_valid [bus sample_data 24]] {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {![[[$iterm getInst] getMaster] isSequential]} {
+      error "sample port $port drives [[$iterm getInst] getName], which is not a register"
+    }
+    $sample_group addInst [$iterm getInst]
+    incr members
+  }
+}
+puts "sample strip: $members registers"
+
+# The APB end is every cell of the bridge and of its reset synchronizer
+# that is clocked by apb_pclk or feeds no core_clk register.
+proc clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK CLK_N GATE GATE_N}} {
+      set net [$iterm getNet]
+      return [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+  }
+  return ""
+}
+
+set members 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_apb(_reset)?[./]} [$inst getName]]} {
+    continue
+  }
+  if {[[$inst getMaster] isSequential]} {
+    if {[clock_net $inst] ne "apb_pclk"} {
+      continue
+    }
+  } else {
+    set core_load 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          if {[[[$load getInst] getMaster] isSequential] && [clock_net [$load getInst]] eq "core_clk"} {
+            set core_load 1
+          }
+        }
+      }
+    }
+    if {$core_load} {
+      continue
+    }
+  }
+  $corner_group addInst $inst
+  incr members
+}
+puts "apb corner: $members cells"
+close_fences
 
 # pins
 proc place_edge_pins {pins edge from to} {
@@ -210,50 +407,36 @@ proc place_edge_pins {pins edge from to} {
   }
 }
 
-proc bus {name width} {
-  set bits {}
-  for {set bit 0} {$bit < $width} {incr bit} {
-    lappend bits "$name\[$bit\]"
-  }
-  return $bits
-}
-
-set lower_channel_bottom [expr {$south_top + $halo}]
-set lower_channel_top [expr {$middle_top - $sram_height - $halo}]
-set upper_channel_bottom [expr {$middle_top + $halo}]
-set north_row_right [lindex [dict get $srams grid2 box] 2]
-
+# The sample bus, clock and reset enter the strip above the keep-out, the
+# report leaves through the gap between grid1 and grid2, and the APB and
+# scan pins stand on the corner's east edge.
 place_edge_pins [concat core_clk core_rst_n sample_valid [bus sample_data 24]] \
-  west $lower_channel_bottom $lower_channel_top
+  west [lindex $sample_box 1] [lindex $sample_box 3]
 place_edge_pins [concat irq report_valid report_ready [bus report_data 48]] \
-  north [expr {$north_row_right + $halo}] $core_right
-place_edge_pins [concat scan_en scan_mode [bus scan_in 8] [bus scan_out 8]] \
-  east $lower_channel_bottom $lower_channel_top
-place_edge_pins [concat apb_pclk apb_presetn apb_psel apb_penable apb_pwrite apb_pready apb_pslverr \
+  north [lindex [box_of grid1] 2] [lindex [box_of grid2] 0]
+place_edge_pins [concat scan_en scan_mode [bus scan_in 8] [bus scan_out 8] \
+  apb_pclk apb_presetn apb_psel apb_penable apb_pwrite apb_pready apb_pslverr \
   [bus apb_paddr 16] [bus apb_pwdata 32] [bus apb_prdata 32]] \
-  east $upper_channel_bottom $core_top
+  east [lindex $corner_box 1] $core_top
 
 write_db $build_dir/2_floorplan.odb
 
 # report
-set placeable [expr {($core_right - $core_left) * ($core_top - $core_bottom) - ($keepout - $core_left) * ($keepout - $core_bottom)}]
-dict for {role sram} $srams {
-  lassign [dict get $sram box] x1 y1 x2 y2
-  set width [expr {min($x2 + $halo, $core_right) - max($x1 - $halo, $core_left)}]
-  set height [expr {min($y2 + $halo, $core_top) - max($y1 - $halo, $core_bottom)}]
-  set placeable [expr {$placeable - $width * $height}]
-}
+set placeable [placeable_area $die_height]
 set taps [expr {$tap_share * $placeable}]
 set report [open $report_dir/2_floorplan.rpt w]
 puts $report [format "cell area, scan flops     %9.0f um2" $cell_area]
 puts $report [format "taps, estimate            %9.0f um2" $taps]
-puts $report [format "die                       %.2f x %.2f um" $die_width $die_height]
+puts $report [format "die                       %.2f x %.2f um, %d rows" $die_width $die_height $rows]
 puts $report [format "core                      %.2f %.2f %.2f %.2f um" $core_left $core_bottom $core_right $core_top]
 puts $report [format "placeable area            %9.0f um2" $placeable]
 puts $report [format "utilization               %.2f%%" [expr {100 * ($cell_area + $taps) / $placeable}]]
-puts $report [format "lower channel rows        %.2f um" [expr {$lower_channel_top - $lower_channel_bottom}]]
-puts $report [format "upper channel rows        %.2f um" [expr {$north_top - $sram_height - $halo - $upper_channel_bottom}]]
+puts $report [format "slot capture-spectrum     %.2f um" [expr {[lindex [box_of capture] 1] - [lindex [box_of spectrum] 3]}]]
+puts $report [format "neck grid2-grid3          %.2f um high, %.2f um long" \
+  [expr {[lindex [box_of grid2] 1] - [lindex [box_of grid3] 3]}] [expr {[lindex [box_of grid2] 2] - [lindex [box_of grid3] 0]}]]
+puts $report [format "sample strip              %.2f %.2f %.2f %.2f um" {*}$sample_box]
+puts $report [format "apb corner                %.2f %.2f %.2f %.2f um" {*}$corner_box]
 dict for {role sram} $srams {
-  puts $report [format "%-25s %s %.2f %.2f %.2f %.2f" $role [[dict get $sram inst] getOrient] {*}[dict get $sram box]]
+  puts $report [format "%-25s %-5s %.2f %.2f %.2f %.2f" $role [[dict get $sram inst] getOrient] {*}[dict get $sram box]]
 }
 close $report

@@ -21,22 +21,14 @@ dict for {layer derating} $route_derating {
 global_route -allow_congestion -verbose -congestion_iterations 20 \
   -congestion_report_file $report_dir/6_1_groute_congestion.rpt
 
-# Timing is repaired after the tree only. Hold repair on global-route
-# parasitics stopped on the held passage buffers (RSZ-3009, no load left to
-# buffer), with 3,450 hold endpoints open.
+# usage of every tile, for the congestion map
+gui::dump_heatmap Routing $report_dir/6_1_groute_usage.csv
 
 # antennas
 # The SRAMs' pins carry an antenna gate area in the flow's copy of their
-# LEF, so their nets are repaired too. Diodes join the passage wires too,
-# so those wires are freed here, and the passage buffers are held instead.
-# The repair's own reroute stops on the overflow that is left (GRT-0232)
-# unless it may leave congestion, as the global route does.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match "crossing_*" [$inst getName]]} {
-    $inst setDoNotTouch 1
-    [[$inst findITerm X] getNet] setDoNotTouch 0
-  }
-}
+# LEF, so their nets are repaired too. The repair's own reroute stops on
+# any overflow that is left (GRT-0232) unless it may leave congestion, as
+# the global route does.
 repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 global_connect
 check_placement -verbose

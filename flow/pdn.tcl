@@ -1,6 +1,9 @@
 source flow/common.tcl
 load_design $build_dir/2_floorplan.odb
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
 # supplies
 add_global_connection -net VDD -pin_pattern {^(VPWR|VPB|vccd1)$} -power
 add_global_connection -net VSS -pin_pattern {^(VGND|VNB|vssd1)$} -ground
@@ -13,16 +16,137 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
-add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 13.6 -extend_to_boundary
+add_pdn_stripe -grid core -layer met5 -width $met5_width -pitch $met5_pitch -offset $met5_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
 # SRAMs
-# Their supply pins are met4 rings, joined where the met5 straps cross them.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+# An upright SRAM's supply pins are its met4 ring, joined where the met5
+# straps cross its short sides. The turned ones get their own pieces below.
+set upright {}
+set turned {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    if {[string match *R90 [$inst getOrient]]} {
+      lappend turned $inst
+    } else {
+      lappend upright [$inst getName]
+    }
+  }
+}
+define_pdn_grid -name sram -voltage_domains CORE -macro -instances $upright
 add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen
+
+# turned SRAMs
+# The ring's met4 sides run east to west along the short edges here, and
+# the met5 straps run beside them. Each side gets a met5 piece of its own
+# width on top of it, joined to it by vias along its length and carried
+# 80 um into the interior, where it takes vias to the met4 straps of its
+# net. The floorplan placed these SRAMs where the pieces clear the straps.
+set via ""
+foreach candidate [$block getVias] {
+  if {[string match via5_6_1600_1600_* [$candidate getName]]} {
+    set via $candidate
+  }
+}
+if {$via eq ""} {
+  error "no 1.6 um met4 to met5 via in the grid"
+}
+set met4 [[ord::get_db_tech] findLayer met4]
+set met5 [[ord::get_db_tech] findLayer met5]
+set reach [expr {int(80 * $dbu)}]
+set via_pitch [expr {int(10 * $dbu)}]
+set via_half [expr {int(0.8 * $dbu)}]
+
+proc met4_straps {net} {
+  set straps {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "met4" && [$box getDY] > [$box getDX]} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $straps
+}
+
+# a pin's shapes on one layer, placed, for the two turned orientations
+proc turned_boxes {inst pin layer} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set origin [$inst getBBox]
+  set x0 [$origin xMin]
+  set y0 [$origin yMin]
+  set boxes {}
+  foreach mpin [[$master findMTerm $pin] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne $layer} {
+        continue
+      }
+      switch [$inst getOrient] {
+        MXR90 {
+          lappend boxes [list [expr {$x0 + [$box yMin]}] [expr {$y0 + [$box xMin]}] \
+            [expr {$x0 + [$box yMax]}] [expr {$y0 + [$box xMax]}]]
+        }
+        MYR90 {
+          lappend boxes [list [expr {$x0 + $height - [$box yMax]}] [expr {$y0 + $width - [$box xMax]}] \
+            [expr {$x0 + $height - [$box yMin]}] [expr {$y0 + $width - [$box xMin]}]]
+        }
+        default {
+          error "[$inst getName] is turned as [$inst getOrient], which the grid does not handle"
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+set pieces 0
+set vias 0
+foreach inst $turned {
+  set box [$inst getBBox]
+  set core [$block getCoreArea]
+  # the interior lies east of a west-flush SRAM and west of an east-flush one
+  if {[$box xMin] - [$core xMin] < [$core xMax] - [$box xMax]} {
+    set x1 [$box xMin]
+    set x2 [expr {[$box xMax] + $reach}]
+  } else {
+    set x1 [expr {[$box xMin] - $reach}]
+    set x2 [$box xMax]
+  }
+  foreach pin {vccd1 vssd1} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    set wire [odb::dbSWire_create $net ROUTED]
+    set straps [met4_straps $net]
+    foreach band [turned_boxes $inst $pin met4] {
+      lassign $band bx1 y1 bx2 y2
+      set y [expr {($y1 + $y2) / 2}]
+      odb::dbSBox_create $wire $met5 $x1 $y1 $x2 $y2 STRIPE
+      incr pieces
+      for {set x [expr {$bx1 + $via_pitch / 2}]} {$x < $bx2 - $via_half} {incr x $via_pitch} {
+        odb::dbSBox_create $wire $via $x $y STRIPE
+        incr vias
+      }
+      foreach strap $straps {
+        lassign $strap sx1 sy1 sx2 sy2
+        set sx [expr {($sx1 + $sx2) / 2}]
+        if {$sx - $via_half >= $x1 && $sx + $via_half <= $x2 && ($sx < [$box xMin] || $sx > [$box xMax]) \
+          && $sy1 <= $y - $via_half && $sy2 >= $y + $via_half} {
+          odb::dbSBox_create $wire $via $sx $y STRIPE
+          incr vias
+        }
+      }
+    }
+  }
+}
+puts "turned SRAMs: [llength $turned], $pieces met5 pieces, $vias vias"
+if {[llength $turned] > 0 && $pieces != 4 * [llength $turned]} {
+  error "expected four supply bands on each turned SRAM, found $pieces pieces"
+}
 
 foreach net {VDD VSS} {
   check_power_grid -net $net

@@ -1,4 +1,6 @@
 source flow/common.tcl
+source flow/fences.tcl
+source flow/clock_gates.tcl
 load_design $build_dir/3_pdn.odb
 
 # taps
@@ -8,57 +10,54 @@ write_db $build_dir/4_1_taps.odb
 
 # tie cells
 # Synthesis leaves one tie cell for each constant, wired to the tied-off
-# SRAM ports of all three rows. Each load gets its own tie cell instead, so
-# that no constant net crosses the middle row.
+# SRAM ports all round the ring. Each load gets its own tie cell instead.
 set tie_cell [get_full_name [lindex [get_lib_cells */sky130_fd_sc_hd__conb_1] 0]]
 repair_tie_fanout -separation 5 $tie_cell/LO
 repair_tie_fanout -separation 5 $tie_cell/HI
+close_fences
 
 # global placement
 # A tie cell that abuts some cells breaks the npc.2 rule, so it keeps one
 # free site on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-
-# The placer's own target after the timing-driven repair was about 0.69. At
-# 0.60 it diverged in every run and fell back to an overflow above 0.2.
 set density 0.69
-global_placement -density $density
+global_placement -timing_driven -density $density
 
-# A first placement gives every cell its x. Cells that it left on the other
-# side of the middle row from their channel are moved into it, and the
-# timing-driven placement starts from there.
-source flow/channels.tcl
-global_placement -timing_driven -skip_initial_place -density $density
+# The keep-out and the strip east of it up to the spectrum SRAM's halo are
+# blocked only now. The placer counts a placement blockage's area against
+# every fence wherever it lies, and the sample strip's fence diverged with
+# it (GPL-0307). The floorplan left no rows there, so no cell stood there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set strip_right 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_spectrum[./]u_macro$} [$inst getName]]} {
+    set strip_right [expr {[[$inst getBBox] xMin] - 20 * $dbu}]
+  }
+}
+set blocked_top [expr {250 * $dbu}]
+odb::dbBlockage_create $block 0 0 $blocked_top $blocked_top
+odb::dbBlockage_create $block [$core xMin] [$core yMin] $strip_right $blocked_top
 
 # clock gates beside their registers
-source flow/settle.tcl
 place_clock_gates
 
 # scan chains, by location
 source flow/scan.tcl
 
-# Ports are buffered ahead of the crossings, so that a crossing starts at
-# the port's buffer.
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
-settle_middle_row
-source flow/crossings.tcl
+close_fences
 write_db $build_dir/4_2_global.odb
 
 # electrical repair
-# The crossings are planned once more after a first legalization, for any
-# net that repair made with pins on both sides.
 estimate_parasitics -placement
 repair_design
-settle_middle_row
-detailed_placement
-source flow/crossings.tcl
-repair_design
-settle_middle_row
-hold_crossing_buffers
+close_fences
 write_db $build_dir/4_3_repair.odb
 
 # legal placement
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 write_db $build_dir/4_place.odb
@@ -77,9 +76,48 @@ foreach inst [$block getInsts] {
     incr cell_count
   }
 }
+
+# nets through the neck
+# The corner fence's only way to the interior is the neck between grid2 and
+# grid3, so every net with pins on both sides of the fence's edge runs
+# through it. Ports count as pins.
+set corner [lindex [[$block findRegion apb_corner] getBoundaries] 0]
+proc in_corner {x y} {
+  global corner
+  return [expr {$x >= [$corner xMin] && $x <= [$corner xMax] && $y >= [$corner yMin] && $y <= [$corner yMax]}]
+}
+set neck_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set inside 0
+  set outside 0
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    if {[in_corner $x $y]} {
+      set inside 1
+    } else {
+      set outside 1
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    if {[in_corner [$box xMin] [$box yMin]] || [$box xMin] >= [$corner xMax]} {
+      set inside 1
+    } else {
+      set outside 1
+    }
+  }
+  if {$inside && $outside} {
+    incr neck_nets
+  }
+}
+
 set report [open $report_dir/4_place.rpt w]
 puts $report [format "cells, taps in         %d" $cell_count]
 puts $report [format "cell area, taps in     %.0f um2" $cell_area]
+puts $report [format "nets through the neck  %d" $neck_nets]
 puts $report [format "setup WNS, slow        %.3f ns" [sta::worst_slack -max -scene slow]]
 puts $report [format "setup TNS, slow        %.3f ns" [sta::total_negative_slack -max -scene slow]]
 puts $report [format "hold WNS, fast         %.3f ns" [sta::worst_slack -min -scene fast]]

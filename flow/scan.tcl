@@ -117,9 +117,9 @@ lappend regions [dict get $flops apb_pclk]
 
 # chain order
 # A region is walked in bands, changing direction from one occupied band to
-# the next. The flops sit in the channels between the SRAM rows rather than
-# evenly, so both band directions and up to 100 bands are tried, and the
-# shortest walk is kept.
+# the next. The flops stand round the banks and along the SRAMs' faces
+# rather than evenly, so both band directions and up to 100 bands are
+# tried, and the shortest walk is kept.
 proc serpentine {flops bands axis} {
   set across [expr {3 - $axis}]
   set coordinates [lmap flop $flops {lindex $flop $across}]

@@ -188,7 +188,7 @@ set intruders [lsort -unique $intruders]
 check "keep-out free of wires below met5" [expr {[llength $intruders] == 0}] \
   "[llength $intruders] nets: [lrange $intruders 0 4]"
 
-# SRAM rows
+# SRAM ring
 proc sram {block role} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [regexp "^u_$role\[./\]u_macro\$" [$inst getName]]} {
@@ -198,16 +198,20 @@ proc sram {block role} {
   error "no SRAM u_$role/u_macro"
 }
 
-proc check_row {block roles orientations edge reference} {
+proc sram_box {role} {
+  global block
+  return [box_um $block [[sram $block $role] getBBox]]
+}
+
+proc check_row {roles orientations edge reference} {
+  global block
   set boxes {}
   set ok 1
   foreach role $roles orientation $orientations {
-    set inst [sram $block $role]
-    set box [box_um $block [$inst getBBox]]
-    if {[$inst getOrient] ne $orientation} {
+    if {[[sram $block $role] getOrient] ne $orientation} {
       set ok 0
     }
-    lappend boxes $box
+    lappend boxes [sram_box $role]
   }
   for {set i 1} {$i < [llength $boxes]} {incr i} {
     set gap [expr {[lindex $boxes $i 0] - [lindex $boxes $i-1 2]}]
@@ -218,30 +222,117 @@ proc check_row {block roles orientations edge reference} {
   switch $edge {
     north { set offset [expr {$reference - [lindex $boxes 0 3]}] }
     south { set offset [expr {[lindex $boxes 0 1] - $reference}] }
-    west  { set offset [expr {[lindex $boxes 0 0] - $reference}] }
   }
   if {$offset < 0 || $offset >= 6.9} {
     set ok 0
   }
   check "row [join $roles {, }]" $ok \
-    [format "%s, 40 um gaps, %.2f um from the %s reference, tops aligned" [join $orientations /] $offset $edge]
+    [format "%s, 40 um gaps, %.2f um from the %s edge of the core" [join $orientations /] $offset $edge]
 }
 
-check_row $block {grid0 grid1 grid2} {R0 R0 R0} north $core_top
-check_row $block {capture bank0 bank1 grid3} {R0 R0 R0 MX} west $core_left
-check_row $block {spectrum replica_a replica_b} {MX MX MX} south $core_bottom
-set spectrum_left [lindex [box_um $block [[sram $block spectrum] getBBox]] 0]
-check "south row start" [expr {abs($spectrum_left - 290) < 0.01}] [format "spectrum at x = %.2f um" $spectrum_left]
-set north_bottom [lindex [box_um $block [[sram $block grid0] getBBox]] 1]
-set middle_bottom [lindex [box_um $block [[sram $block capture] getBBox]] 1]
-set middle_top [lindex [box_um $block [[sram $block capture] getBBox]] 3]
-set south_top [lindex [box_um $block [[sram $block spectrum] getBBox]] 3]
-check "row order" [expr {$south_top + 40 < $middle_bottom && $middle_top + 40 < $north_bottom}] \
-  [format "lower channel %.1f um, upper channel %.1f um between SRAMs" \
-    [expr {$middle_bottom - $south_top}] [expr {$north_bottom - $middle_top}]]
+check_row {grid0 grid1 grid2} {MY R0 R0} north $core_top
+check_row {spectrum replica_a replica_b} {MX MX MX} south $core_bottom
+check "grid0 flush west" [expr {abs([lindex [sram_box grid0] 0] - $core_left) < 0.01}] \
+  [format "x = %.2f um" [lindex [sram_box grid0] 0]]
+check "south row start" [expr {abs([lindex [sram_box spectrum] 0] - 290) < 0.01}] \
+  [format "spectrum at x = %.2f um" [lindex [sram_box spectrum] 0]]
+
+# Capture is turned with port 0 east and its control end north, flush west,
+# at least 60 um above the south row. grid3 is turned with port 0 west,
+# flush east, at the bottom of its column (within one met5 pitch of the
+# 40 um gap above the south row).
+lassign [sram_box capture] x1 y1 x2 y2
+set slot [expr {$y1 - [lindex [sram_box spectrum] 3]}]
+check "capture" [expr {[[sram $block capture] getOrient] eq "MYR90" && abs($x1 - $core_left) < 0.01 \
+  && $slot >= 60 && $y2 + 40 <= [lindex [sram_box grid0] 1]}] \
+  [format "%s, x = %.2f um, slot above the south row %.2f um" [[sram $block capture] getOrient] $x1 $slot]
+lassign [sram_box grid3] x1 y1 x2 y2
+set below [expr {$y1 - [lindex [sram_box replica_b] 3]}]
+check "grid3" [expr {[[sram $block grid3] getOrient] eq "MXR90" && abs($x2 - $core_right) < 0.01 \
+  && $below >= 40 && $below < 40 + 27.2}] \
+  [format "%s, east edge %.2f um, %.2f um above the south row" [[sram $block grid3] getOrient] $x2 $below]
+set neck [expr {[lindex [sram_box grid2] 1] - $y2}]
+check "neck between grid2 and grid3" [expr {$neck >= 80 && [lindex [sram_box grid2] 2] > $x1}] \
+  [format "%.2f um high, %.2f um long" $neck [expr {[lindex [sram_box grid2] 2] - $x1}]]
+
+# The banks stand upright side by side in the interior, with a gap that the
+# halos cover and at least 40 um to every other SRAM.
+set interior [list [expr {[lindex [sram_box capture] 2] + 40}] [expr {[lindex [sram_box spectrum] 3] + 40}] \
+  [expr {[lindex [sram_box grid3] 0] - 40}] [expr {[lindex [sram_box grid0] 1] - 40}]]
+set ok 1
+foreach role {bank0 bank1} {
+  lassign [sram_box $role] x1 y1 x2 y2
+  lassign $interior ix1 iy1 ix2 iy2
+  if {[[sram $block $role] getOrient] ne "R0" || $x1 < $ix1 || $y1 < $iy1 || $x2 > $ix2 || $y2 > $iy2} {
+    set ok 0
+  }
+}
+set bank_gap [expr {[lindex [sram_box bank1] 0] - [lindex [sram_box bank0] 2]}]
+if {$bank_gap < 40 || ($bank_gap > 40.01 && $bank_gap < 54)} {
+  set ok 0
+}
+check "banks" $ok [format "R0 in the interior, %.2f um apart" $bank_gap]
+
+# fences and the ECO strip
+# The sample strip holds the sample input registers and cells that feed
+# them alone, and the corner the APB end of the bridge alone. South of the
+# sample strip, the strip east of the keep-out holds no cell.
+foreach name {sample_strip apb_corner} {
+  set region [$block findRegion $name]
+  if {$region eq "NULL"} {
+    check "fence $name" 0 "missing"
+    continue
+  }
+  set fence [box_um $block [lindex [$region getBoundaries] 0]]
+  set members 0
+  set strangers {}
+  set outside 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match *tap* [$master getName]]} {
+      continue
+    }
+    set inside [overlaps [box_um $block [$inst getBBox]] $fence]
+    if {[$inst getGroup] ne "NULL" && [[$inst getGroup] getName] eq $name} {
+      incr members
+      if {!$inside} {
+        incr outside
+      }
+    } elseif {$inside} {
+      lappend strangers [$inst getName]
+    }
+  }
+  check "fence $name" [expr {$members > 0 && [llength $strangers] == 0 && $outside == 0}] \
+    "$members cells of the fence, $outside of them outside, [llength $strangers] other cells inside [lrange $strangers 0 4]"
+}
+
+set eco_strip [list $core_left $core_bottom [expr {[lindex [sram_box spectrum] 0] - 20}] 250]
+set cells_in 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isCore] && [overlaps [box_um $block [$inst getBBox]] $eco_strip]} {
+    incr cells_in
+  }
+}
+check "ECO strip free of cells" [expr {$cells_in == 0}] "$cells_in instances east of the keep-out below 250 um"
+
+# nets through the neck, from the placement report
+set neck_nets ""
+set report [open [file join $build_dir reports 4_place.rpt]]
+foreach line [split [read $report] "\n"] {
+  regexp {^nets through the neck\s+(\d+)} $line -> neck_nets
+}
+close $report
+check "nets through the neck" [expr {$neck_nets ne "" && $neck_nets < 120}] \
+  [expr {$neck_nets eq "" ? "no count in the placement report" : "$neck_nets, below 120"}]
 
 # pins
-set north_row_right [lindex [box_um $block [[sram $block grid2] getBBox]] 2]
+# The sample bus, clock and reset enter the strip above the keep-out, the
+# report leaves through the gap between grid1 and grid2, and the APB and
+# scan pins stand on the corner's east edge.
+set sample_top [lindex [sram_box capture] 1]
+set report_left [lindex [sram_box grid1] 2]
+set report_right [lindex [sram_box grid2] 0]
+set corner_bottom [lindex [sram_box grid3] 3]
 set misplaced {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -267,11 +358,11 @@ foreach bterm [$block getBTerms] {
     set edge inside
   }
   if {[regexp {^(core_clk|core_rst_n|sample_)} $name]} {
-    set ok [expr {$edge eq "west" && $y1 >= 250}]
+    set ok [expr {$edge eq "west" && $y1 >= 250 && $y2 <= $sample_top}]
   } elseif {[regexp {^(report_|irq)} $name]} {
-    set ok [expr {$edge eq "north" && $x1 >= $north_row_right}]
+    set ok [expr {$edge eq "north" && $x1 >= $report_left && $x2 <= $report_right}]
   } elseif {[regexp {^(apb_|scan_)} $name]} {
-    set ok [expr {$edge eq "east"}]
+    set ok [expr {$edge eq "east" && $y1 >= $corner_bottom}]
   } else {
     set ok 0
   }
