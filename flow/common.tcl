@@ -17,12 +17,6 @@ set met5_offset 13.6
 set met5_width 1.6
 set met5_spacing 1.6
 
-# global-route derating of the signal layers
-# met1 holds the cells' pins and rails, and met2 their pin access, so the
-# global route leaves them the larger share. The detailed router could not
-# realize a global route that used nearly all of met1 and met2 (run
-# route-2, 13,079 met1 shorts).
-set route_derating {met1 0.45 met2 0.35 met3 0.15 met4 0.10}
 set sdc_file constraints/acq_func.sdc
 file mkdir $report_dir
 

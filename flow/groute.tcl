@@ -11,6 +11,11 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# derating of the signal layers
+# met1 holds the cells' pins and rails and met2 their access, so the global
+# route leaves them the larger share. In run route-2 the detailed router
+# could not realize a global route that used nearly all of met1.
+set route_derating {met1 0.30 met2 0.20 met3 0.15 met4 0.05}
 dict for {layer derating} $route_derating {
   set_global_routing_layer_adjustment $layer $derating
 }
@@ -20,9 +25,6 @@ dict for {layer derating} $route_derating {
 # removed little of it after the first twenty and took most of its time.
 global_route -allow_congestion -verbose -congestion_iterations 20 \
   -congestion_report_file $report_dir/6_1_groute_congestion.rpt
-
-# usage of every tile, for the congestion map
-gui::dump_heatmap Routing $report_dir/6_1_groute_usage.csv
 
 # antennas
 # The SRAMs' pins carry an antenna gate area in the flow's copy of their

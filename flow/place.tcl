@@ -20,8 +20,12 @@ close_fences
 # A tie cell that abuts some cells breaks the npc.2 rule, so it keeps one
 # free site on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# The timing-driven placer keeps no buffers of its own repair. Kept, those
+# of its second pass came at an overflow of 0.19, on wires that the spread
+# had not yet shortened: 19,342 buffers and 18.8% more area, which left
+# the interior too full to route (the global route overflowed everywhere).
 set density 0.69
-global_placement -timing_driven -density $density
+global_placement -timing_driven -density $density -keep_resize_below_overflow 0
 
 # The keep-out and the strip east of it up to the spectrum SRAM's halo are
 # blocked only now. The placer counts a placement blockage's area against
