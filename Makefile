@@ -122,8 +122,9 @@ signoff-scripts: $(FINAL)
 	exit $$status
 
 # layout picture of the routed block for the README
-picture: $(BUILD)/6_final.def
-	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/6_final.def runs/layout.png
+PICTURE_DEF ?= $(BUILD)/6_final.def
+picture: $(PICTURE_DEF)
+	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_DEF) runs/layout.png
 
 clean:
 	rm -rf $(BUILD) build/early

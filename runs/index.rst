@@ -51,6 +51,18 @@ cts-7       clock tree    -0.010      -0.010    +0.038      not run   --      n/
 groute-17   global route  -3.171      -239.90   -1.875 (f)  246       --      n/r           route-2
 place-13    placement     n/r         n/r       n/r         not run   --      n/r           congestion-4
 route-2     GDS           -4.483      -260.5    -0.013      246       5,827   582,460       route-2
+place-14    placement     -4.787      -498.80   +0.159      not run   --      654,374       ring-1
+cts-8       clock tree    -2.144      -29.01    +0.034      not run   --      n/r           ring-1
+groute-18   global route  n/r         n/r       n/r         199,601   --      n/r           ring-1
+place-15    placement     -6.027      -636.10   +0.159      not run   --      660,288       ring-1
+place-16    placement     -6.417      -299.53   +0.159      not run   --      588,342       ring-1
+cts-9       clock tree    -3.378      -44.09    +0.025      not run   --      n/r           ring-1
+groute-19   global route  n/r         n/r       n/r         305,777   --      n/r           ring-1
+groute-20   global route  n/r         n/r       n/r         n/r (g)   --      n/r           ring-1
+groute-21   global route  n/r         n/r       n/r         n/r (g)   --      n/r           ring-1
+place-17    placement     -4.864      -735.48   +0.160      not run   --      590,770       ring-1
+cts-10      clock tree    -4.029      -38.53    +0.041      not run   --      n/r           ring-1
+groute-22   global route  n/r         n/r       n/r         283,297   --      n/r           ring-1
 ==========  ============  ==========  ========  ==========  ========  ======  ============  ===================
 
 (a) after ``repair_design`` on the synthesized netlist, with zero wire length.
@@ -63,6 +75,9 @@ route-2     GDS           -4.483      -260.5    -0.013      246       5,827   58
     in each mode.
 (f) paths from ``scan_en`` to scan-enable pins, free in the flow and
     constant in sign-off.
+(g) trial routes without the router's summary: 32,969 and 27,679 of
+    two-dimensional overflow summed over the congestion report's tiles,
+    against 71,613 for ``groute-19``.
 
 ``place-1`` is the first placement of the full netlist (RTL of 24 December
 before the interrupt fix), followed by a global-route estimate.
@@ -85,3 +100,11 @@ func mode, and its DRC count is the kit deck's. ``groute-13`` and
 netlist; ``place-10`` to ``groute-16`` are the flow of commit "Global route
 derated for the middle-row passages". ``place-12`` to ``route-2`` are
 ``make signoff`` from a clean checkout (``runs/route-2.rst``).
+
+``place-14`` onwards are the second floorplan, the SRAM ring. ``place-14``
+(banks' island at 58% of the free height) and ``place-15`` (centred) kept
+the timing-driven placer's buffers; ``place-16`` and ``place-17`` repeat
+them without. ``place-16`` to ``groute-19`` are ``make groute`` from a clean
+checkout; ``groute-20`` and ``groute-21`` route the tree of ``cts-9`` again
+with lower derating. The other runs of the ring are trials at seven threads
+(``runs/ring-1.rst``).
