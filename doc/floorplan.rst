@@ -297,8 +297,13 @@ Placement
    of the few tie cells that synthesis shares between the SRAM pins all
    round the ring. ``conb_1`` keeps one free site on each side, because a
    tie cell that abuts some cells breaks the npc.2 rule.
-3. Timing-driven global placement at a target density of 0.69.
-4. The placement blockages of the keep-out and the ECO strip.
+3. Timing-driven global placement at a target density of 0.69. The
+   placer keeps none of the buffers of its own timing repair, since those
+   of its second pass came at an overflow of 0.19, on wires that the spread
+   had not yet shortened, and added 18.8% of area (run ``place-14``).
+4. The placement blockages of the keep-out and the ECO strip. The placer
+   counts a blockage's area against every fence wherever it lies, so they
+   are added only now (GPL-0307 before, run ``ring-1``).
 5. Every clock gate moved to the centre of the registers that it clocks.
    The placer puts a gate beside the logic of its enable, which can be far
    from its registers, and its gated clock would then run ahead of the
@@ -307,14 +312,24 @@ Placement
 7. A ``buf_4`` at every port, electrical repair, legalization and
    ``optimize_mirroring``.
 
+Legalization (``legalize`` in ``flow/fences.tcl``) runs twice. The
+detailed placer crashes when a tie cell's padding meets a fence, so the
+first pass keeps the fences and drops the padding, and the second lifts
+the fences, blocks their areas, holds every cell but the tie cells outside
+them, and places those tie cells again with one free site on each side.
+Both passes allow 600 um of vertical displacement, because the report's
+port buffers and the tie cells of the north row's port 1 start at pins
+over 400 um from the nearest row.
+
 After every step that adds cells, ``flow/fences.tcl`` closes the two fences
 again, and the clock tree stage does the same before each legalization,
 because a new cell belongs to no fence and legalization would move it out.
 The closure takes every unfenced combinational cell within three nets of a
 fence, through nets of at most 64 pins, and then drops every candidate with
-an output that reaches a cell or a port outside the fence, until none is
-left. The fence's own ports are the sample pins for ``sample_strip``, and
-the APB pins with ``scan_in[7]`` and ``scan_out[7]`` for ``apb_corner``.
+an output that reaches a cell or a port outside the fence, or whose inputs
+all come from outside, until none is left. Tie cells never join a fence.
+The fence's own ports are the sample pins for ``sample_strip``, and the APB
+pins with ``scan_in[7]`` and ``scan_out[7]`` for ``apb_corner``.
 
 Scan chains
 -----------
@@ -364,21 +379,22 @@ Global route
 
 Signals are routed on met1 to met4 and clock nets on met3 and met4. The
 global route leaves part of each layer's tracks unused, as set in
-``flow/common.tcl``.
+``flow/groute.tcl``.
 
 =====  ========
 Layer  Derating
 =====  ========
-met1   0.45
-met2   0.35
+met1   0.15
+met2   0.05
 met3   0.15
-met4   0.10
+met4   0
 =====  ========
 
-met1 holds the cells' pins and rails and met2 their pin access, so these
-two layers keep the larger share free. In run ``route-2``, with 15%
-derating, the global route packed met1 to 85% of its tracks, and the
-detailed router could not realize it (13,079 met1 shorts).
+These are the values with which the first floorplan's global route ended
+with 246 of overflow (run ``route-2``). On the ring, 0.30 / 0.20 / 0.15 /
+0.05 and lower values alike overflowed by tens of thousands, because the
+bands above and below the banks' island are full (``runs/ring-1.rst``), so
+the derating is not what limits the route there.
 
 First floorplan
 ---------------

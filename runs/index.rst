@@ -63,6 +63,16 @@ groute-21   global route  n/r         n/r       n/r         n/r (g)   --      n/
 place-17    placement     -4.864      -735.48   +0.160      not run   --      590,770       ring-1
 cts-10      clock tree    -4.029      -38.53    +0.041      not run   --      n/r           ring-1
 groute-22   global route  n/r         n/r       n/r         283,297   --      n/r           ring-1
+place-18    placement     -6.561      -320.11   +0.159      not run   --      586,849       ring-1
+cts-11      clock tree    -1.501      -19.73    +0.038      not run   --      n/r           ring-1
+groute-23   global route  n/r         n/r       n/r         144,128   --      n/r           ring-1
+place-19    placement     -7.103      -1,516.3  +0.160      not run   --      589,633       ring-1
+cts-12      clock tree    -2.993      -43.27    +0.030      not run   --      n/r           ring-1
+groute-24   global route  n/r         n/r       n/r         201,810   --      n/r           ring-1
+place-20    placement     -6.576      -657.27   +0.160      not run   --      590,483       ring-1
+cts-13      clock tree    -2.747      -39.12    -0.023      not run   --      n/r           ring-1
+groute-25   global route  n/r         n/r       n/r         225,115   --      n/r           ring-1
+place-21    placement     -3.637      -158.21   +0.162      not run   --      577,715       ring-1
 ==========  ============  ==========  ========  ==========  ========  ======  ============  ===================
 
 (a) after ``repair_design`` on the synthesized netlist, with zero wire length.
@@ -106,5 +116,8 @@ derated for the middle-row passages". ``place-12`` to ``route-2`` are
 the timing-driven placer's buffers; ``place-16`` and ``place-17`` repeat
 them without. ``place-16`` to ``groute-19`` are ``make groute`` from a clean
 checkout; ``groute-20`` and ``groute-21`` route the tree of ``cts-9`` again
-with lower derating. The other runs of the ring are trials at seven threads
+with lower derating. ``place-18`` to ``groute-25`` add routability-driven
+placement, with the banks' island at 58%, 50% and 35% of the free height,
+and ``place-21`` cuts the corner fence down, with scripts that were not
+adopted. The other runs of the ring are trials at four to seven threads
 (``runs/ring-1.rst``).

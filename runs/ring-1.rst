@@ -134,10 +134,67 @@ crosses the south row from the spectrum SRAM's read registers, and the
 tree's skew at the slow corner was 1.105 ns, grid3's clock pin the latest.
 Neither was worked on, since the route decides first.
 
+Routability-driven placement and the island's height
+-----------------------------------------------------
+
+``place-18`` to ``place-20`` repeat the placement with routability-driven
+global placement, the island at 58%, 50% and 35% of the free height, and
+the global route at ``route-2``'s derating (0.15 / 0.05 / 0.15 / 0). The
+placer's own estimate of the route found more than half its tiles over
+capacity and gave up its inflation::
+
+   [INFO GPL-0042] Number of overflowed tiles: 48088 (53.85%)
+   [INFO GPL-0051] Inflated area:              567653.250 um^2 (+97.37%)
+   [INFO GPL-0053] Target density 1.3270 exceeds the maximum allowed 0.9900.
+   [INFO GPL-0055] Reverting inflation values and target density from the iteration with minimum observed routing congestion.
+
+====================  =========  =========  =========  ==========
+Figure                58%        50%        35%        Source
+====================  =========  =========  =========  ==========
+HPWL after placement  3.75 m     3.83 m     3.85 m     DPL-0022
+nets through the neck 112        111        110        4_place.rpt
+setup WNS after tree  -1.501 ns  -2.993 ns  -2.747 ns  5_cts.rpt
+overflow              144,128    201,810    225,115    GRT-0096
+routed wire           8.34 m     8.93 m     9.24 m     GRT-0018
+====================  =========  =========  =========  ==========
+
+The island at 58% stays best and remains the default, but no height
+routes. ``runs/groute-23.png`` is the map of its route: the overflow lies
+over the north and south rows and in the bands, as in ``groute-19``. Routability-driven placement is not adopted, since the placer
+reverted its inflation and the gain over ``groute-19`` follows the lower
+derating (``groute-20``).
+
+Where the rows are
+------------------
+
+The rows of ``place-16`` were summed by zone, taps in:
+
+=============================  ==========  ==========  ===========
+Zone                           Rows (um2)  Cells (um2) Utilization
+=============================  ==========  ==========  ===========
+band above the banks           141,673     109,272     77.1%
+band below the banks           204,471     134,200     65.6%
+west of the banks              258,628     157,773     61.0%
+east of the banks              277,658     177,714     64.0%
+both fences                    232,120     9,383       4.0%
+=============================  ==========  ==========  ===========
+
+The plan's utilization (46%) counts the fences' rows as placeable, but the
+corner and the sample strip hold only the APB end and the sample
+registers, so the rest of the interior is at 65%, and the band above the
+banks, which carries the combiner's buses to the north row, at 77%. The
+channels of ``route-2`` held the same cells at about 55%.
+
+A trial with the corner fence cut to 120 by 200 um at the corner's
+north-east end (``place-21``, scripts outside the project) placed 11,003
+cells in the rest of the corner, and 554 nets then ran through the neck,
+against the plan's limit of 120, so the fence is needed as planned.
+
 Next
 ----
 
-The placer does not see the bands. ``place-18`` and ``place-19`` repeat the
-two islands with routability-driven global placement, which inflates cells
-where its route estimate overflows, and with the global route at
-``route-2``'s derating.
+The ring does not route with the logic that it has to hold in the rows
+that are left round the banks. The next step is a change of the floorplan
+plan, with its own review: for example banks that leave no band above
+them, rows in the fenced corner that the neck can serve, or smaller halos
+on SRAM edges without pins. The flow stops at global route until then.
