@@ -73,6 +73,8 @@ place-20    placement     -6.576      -657.27   +0.160      not run   --      59
 cts-13      clock tree    -2.747      -39.12    -0.023      not run   --      n/r           ring-1
 groute-25   global route  n/r         n/r       n/r         225,115   --      n/r           ring-1
 place-21    placement     -3.637      -158.21   +0.162      not run   --      577,715       ring-1
+cts-14      clock tree    -0.621      -1.08     +0.037      not run   --      n/r           ring-1
+groute-26   global route  n/r         n/r       n/r         117,207   --      n/r           ring-1
 ==========  ============  ==========  ========  ==========  ========  ======  ============  ===================
 
 (a) after ``repair_design`` on the synthesized netlist, with zero wire length.
@@ -118,6 +120,6 @@ them without. ``place-16`` to ``groute-19`` are ``make groute`` from a clean
 checkout; ``groute-20`` and ``groute-21`` route the tree of ``cts-9`` again
 with lower derating. ``place-18`` to ``groute-25`` add routability-driven
 placement, with the banks' island at 58%, 50% and 35% of the free height,
-and ``place-21`` cuts the corner fence down, with scripts that were not
-adopted. The other runs of the ring are trials at four to seven threads
+and ``place-21`` to ``groute-26`` cut the corner fence down, with scripts
+that were not adopted. The other runs of the ring are trials at four to seven threads
 (``runs/ring-1.rst``).

@@ -185,10 +185,19 @@ registers, so the rest of the interior is at 65%, and the band above the
 banks, which carries the combiner's buses to the north row, at 77%. The
 channels of ``route-2`` held the same cells at about 55%.
 
+The ring also needs more wire. Summed over the nets' pins after the tree,
+the half-perimeter wire length is 2.78 m on ``cts-7`` (``route-2``'s first
+floorplan) against 4.02 m on ``cts-9`` and 3.89 m on ``cts-11``: every
+path from the south row to the north row runs round the island, and the
+SRAMs' faces lie round the whole perimeter. The ring thus asks about 40%
+more wire of fewer rows.
+
 A trial with the corner fence cut to 120 by 200 um at the corner's
 north-east end (``place-21``, scripts outside the project) placed 11,003
 cells in the rest of the corner, and 554 nets then ran through the neck,
-against the plan's limit of 120, so the fence is needed as planned.
+against the plan's limit of 120, so the fence is needed as planned. Even
+with those rows its global route overflowed by 117,207 (7.67 m of wire),
+with setup at -0.621 ns after its tree.
 
 Next
 ----
