@@ -206,7 +206,8 @@ proc sram_box {role location} {
   return [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
 }
 
-# placeable area of a plan, by a grid of 1 um squares
+# placeable area of a plan: the core less the union of the keep-out and the
+# SRAMs grown by their halos
 proc placeable_area {die_height} {
   global halo margin keepout core_left core_bottom row_height site_width
   set core_right [expr {$core_left + $site_width * floor((1.5 * $die_height - $margin - $core_left) / $site_width)}]
