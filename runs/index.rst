@@ -75,6 +75,7 @@ groute-25   global route  n/r         n/r       n/r         225,115   --      n/
 place-21    placement     -3.637      -158.21   +0.162      not run   --      577,715       ring-1
 cts-14      clock tree    -0.621      -1.08     +0.037      not run   --      n/r           ring-1
 groute-26   global route  n/r         n/r       n/r         117,207   --      n/r           ring-1
+place-22    placement     n/r         n/r       n/r         not run   --      n/r           ring-1
 ==========  ============  ==========  ========  ==========  ========  ======  ============  ===================
 
 (a) after ``repair_design`` on the synthesized netlist, with zero wire length.
@@ -120,6 +121,7 @@ them without. ``place-16`` to ``groute-19`` are ``make groute`` from a clean
 checkout; ``groute-20`` and ``groute-21`` route the tree of ``cts-9`` again
 with lower derating. ``place-18`` to ``groute-25`` add routability-driven
 placement, with the banks' island at 58%, 50% and 35% of the free height,
-and ``place-21`` to ``groute-26`` cut the corner fence down, with scripts
-that were not adopted. The other runs of the ring are trials at four to seven threads
+``place-21`` to ``groute-26`` cut the corner fence down, and ``place-22``
+cuts the rows 10 um from the SRAMs, with scripts that were not adopted.
+The other runs of the ring are trials at four to seven threads
 (``runs/ring-1.rst``).

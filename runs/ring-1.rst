@@ -207,3 +207,8 @@ that are left round the banks. The next step is a change of the floorplan
 plan, with its own review: for example banks that leave no band above
 them, rows in the fenced corner that the neck can serve, or smaller halos
 on SRAM edges without pins. The flow stops at global route until then.
+
+A first trial of 10 um halos (rows cut 10 um from every SRAM, scripts
+outside the project) stopped in placement (``place-22``): the placement
+check found 801 tap cells outside the rows (DPL-0004). It was not taken
+further.
