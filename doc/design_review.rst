@@ -196,10 +196,13 @@ Bench runs are named by their ``test`` argument, and the cases of
 Open rows
 ---------
 
-Rows DR-10 and DR-13 are covered by global and detailed routing, the next
-milestone of the flow, and DR-8 by sign-off timing on the routed database.
-These runs have not been made yet, so the three rows are still open until
-the run table in ``runs/`` records them.
+Row DR-8 was covered by sign-off timing on the routed database of run
+``route-2``, whose constrained check, which finds every endpoint without
+a budget, passed. Rows DR-10 and DR-13 concern the first floorplan. Its route
+(``route-2``) left no open net, so DR-10 held there, and DR-13's crossings
+were counted at its placement. The second floorplan has not been routed in
+detail yet, so DR-10 and rows R3-1 to R3-4 stay open for it until the run
+table in ``runs/`` records its route.
 
 Review of the second floorplan
 ------------------------------
