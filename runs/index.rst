@@ -76,6 +76,9 @@ place-21    placement     -3.637      -158.21   +0.162      not run   --      57
 cts-14      clock tree    -0.621      -1.08     +0.037      not run   --      n/r           ring-1
 groute-26   global route  n/r         n/r       n/r         117,207   --      n/r           ring-1
 place-22    placement     n/r         n/r       n/r         not run   --      n/r           ring-1
+place-23    placement     -2.648      -377.83   +0.162      not run   --      575,292       ring-1
+cts-15      clock tree    -0.251      -0.36     +0.044      not run   --      n/r           ring-1
+groute-27   global route  n/r         n/r       n/r         94,339    --      n/r           ring-1
 ==========  ============  ==========  ========  ==========  ========  ======  ============  ===================
 
 (a) after ``repair_design`` on the synthesized netlist, with zero wire length.
@@ -122,6 +125,7 @@ checkout; ``groute-20`` and ``groute-21`` route the tree of ``cts-9`` again
 with lower derating. ``place-18`` to ``groute-25`` add routability-driven
 placement, with the banks' island at 58%, 50% and 35% of the free height,
 ``place-21`` to ``groute-26`` cut the corner fence down, and ``place-22``
-cuts the rows 10 um from the SRAMs, with scripts that were not adopted.
+to ``groute-27`` cut the rows 10 um from the SRAMs, with scripts that were
+not adopted.
 The other runs of the ring are trials at four to seven threads
 (``runs/ring-1.rst``).

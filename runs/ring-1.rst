@@ -210,5 +210,27 @@ on SRAM edges without pins. The flow stops at global route until then.
 
 A first trial of 10 um halos (rows cut 10 um from every SRAM, scripts
 outside the project) stopped in placement (``place-22``): the placement
-check found 801 tap cells outside the rows (DPL-0004). It was not taken
-further.
+check found 801 tap cells outside the rows (DPL-0004). The row segments
+west of the spectrum SRAM then reached past the ECO strip's edge and were
+not removed with the strip. With every row that starts in the strip
+removed, the trial ran through (``place-23``, ``cts-15``, ``groute-27``):
+
+=============================  ============  ============
+Figure                         20 um         10 um
+                               (cts-9/11)    (cts-15)
+=============================  ============  ============
+HPWL after the tree            4.02 / 3.89 m 3.42 m
+setup WNS after tree, ss       -3.378 /      -0.251 ns
+                               -1.501 ns
+skew after tree, ss            1.105 ns /    0.385 ns
+                               n/r
+global-route overflow          305,777 /     94,339
+                               144,128
+routed wire                    9.46 / 8.34 m 7.06 m
+=============================  ============  ============
+
+Every figure moved the right way, and the overflow fell by a third from
+the best 20 um trial, but 94,339 is still far from a route
+(``runs/groute-27.png``). Halos of 10 um keep the plan's utilization
+figure, which counts 20 um, and give the 40 um gaps 20 um strips of rows,
+which take taps. It is one part of the next floorplan, not a fix alone.
