@@ -148,15 +148,15 @@ capacity and gave up its inflation::
    [INFO GPL-0053] Target density 1.3270 exceeds the maximum allowed 0.9900.
    [INFO GPL-0055] Reverting inflation values and target density from the iteration with minimum observed routing congestion.
 
-====================  =========  =========  =========  ==========
-Figure                58%        50%        35%        Source
-====================  =========  =========  =========  ==========
-HPWL after placement  3.75 m     3.83 m     3.85 m     DPL-0022
-nets through the neck 112        111        110        4_place.rpt
-setup WNS after tree  -1.501 ns  -2.993 ns  -2.747 ns  5_cts.rpt
-overflow              144,128    201,810    225,115    GRT-0096
-routed wire           8.34 m     8.93 m     9.24 m     GRT-0018
-====================  =========  =========  =========  ==========
+=====================  =========  =========  =========  ==========
+Figure                 58%        50%        35%        Source
+=====================  =========  =========  =========  ==========
+HPWL after placement   3.75 m     3.83 m     3.85 m     DPL-0022
+nets through the neck  112        111        110        4_place.rpt
+setup WNS after tree   -1.501 ns  -2.993 ns  -2.747 ns  5_cts.rpt
+overflow               144,128    201,810    225,115    GRT-0096
+routed wire            8.34 m     8.93 m     9.24 m     GRT-0018
+=====================  =========  =========  =========  ==========
 
 The island at 58% stays best and remains the default, but no height
 routes. ``runs/groute-23.png`` is the map of its route: the overflow lies
