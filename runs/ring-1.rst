@@ -169,15 +169,15 @@ Where the rows are
 
 The rows of ``place-16`` were summed by zone, taps in:
 
-=============================  ==========  ==========  ===========
-Zone                           Rows (um2)  Cells (um2) Utilization
-=============================  ==========  ==========  ===========
-band above the banks           141,673     109,272     77.1%
-band below the banks           204,471     134,200     65.6%
-west of the banks              258,628     157,773     61.0%
-east of the banks              277,658     177,714     64.0%
-both fences                    232,120     9,383       4.0%
-=============================  ==========  ==========  ===========
+=============================  ==========  ===========  ===========
+Zone                           Rows (um2)  Cells (um2)  Utilization
+=============================  ==========  ===========  ===========
+band above the banks           141,673     109,272      77.1%
+band below the banks           204,471     134,200      65.6%
+west of the banks              258,628     157,773      61.0%
+east of the banks              277,658     177,714      64.0%
+both fences                    232,120     9,383        4.0%
+=============================  ==========  ===========  ===========
 
 The plan's utilization (46%) counts the fences' rows as placeable, but the
 corner and the sample strip hold only the APB end and the sample
@@ -215,19 +215,16 @@ west of the spectrum SRAM then reached past the ECO strip's edge and were
 not removed with the strip. With every row that starts in the strip
 removed, the trial ran through (``place-23``, ``cts-15``, ``groute-27``):
 
-=============================  ============  ============
-Figure                         20 um         10 um
-                               (cts-9/11)    (cts-15)
-=============================  ============  ============
-HPWL after the tree            4.02 / 3.89 m 3.42 m
-setup WNS after tree, ss       -3.378 /      -0.251 ns
-                               -1.501 ns
-skew after tree, ss            1.105 ns /    0.385 ns
-                               n/r
-global-route overflow          305,777 /     94,339
-                               144,128
-routed wire                    9.46 / 8.34 m 7.06 m
-=============================  ============  ============
+=========================  =====================  ==========
+Figure                     20 um (cts-9, cts-11)  10 um
+                                                  (cts-15)
+=========================  =====================  ==========
+HPWL after the tree        4.02 m, 3.89 m         3.42 m
+setup WNS after tree, ss   -3.378 ns, -1.501 ns   -0.251 ns
+skew after tree, ss        1.105 ns, n/r          0.385 ns
+global-route overflow      305,777, 144,128       94,339
+routed wire                9.46 m, 8.34 m         7.06 m
+=========================  =====================  ==========
 
 Every figure moved the right way, and the overflow fell by a third from
 the best 20 um trial, but 94,339 is still far from a route
