@@ -13,9 +13,17 @@ LOGS := $(BUILD)/logs
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/acq_func.sdc constraints/acq_shift.sdc
 
-.PHONY: all flow views synth floorplan pdn place cts groute route finish check-floorplan early ci ci-function ci-flow picture signoff signoff-scripts clean
+.PHONY: all flow views synth floorplan pdn place cts groute route finish check-floorplan early ci ci-function ci-flow picture signoff signoff-scripts clean FORCE
 all: flow
 flow: finish
+
+# stage stamps
+# Each stamp holds the hashes of a stage's sources and the settings that
+# change its result, and is rewritten only when they change, so that new
+# dates alone rerun nothing. The outputs of earlier stages are compared by
+# date, which the build folder keeps.
+STAMP = scripts/stamp.sh $@ $(filter-out FORCE,$^)
+OPENROAD_SETTINGS = THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) "OPENROAD=$$(openroad -version)"
 
 # sram views
 SRAM_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
@@ -23,7 +31,10 @@ VIEW_FILES := $(foreach macro,$(SRAM_MACROS),$(VIEWS)/$(macro).lib $(VIEWS)/$(ma
 
 views: $(VIEW_FILES)
 
-$(VIEW_FILES) &: scripts/sram_views.sh
+$(BUILD)/views.stamp: scripts/sram_views.sh FORCE
+	@$(STAMP) PDK_ROOT=$(PDK_ROOT)
+
+$(VIEW_FILES) &: $(BUILD)/views.stamp
 	scripts/sram_views.sh $(VIEWS)
 
 # synthesis by the flow scripts' synth stage
@@ -35,28 +46,40 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 synth: $(BUILD)/1_synth.v
 
-$(BUILD)/1_synth.v: $(RTL) $(SDC) flow/config.mk $(VIEW_FILES)
+$(BUILD)/1_synth.stamp: $(RTL) $(SDC) flow/config.mk FORCE
+	@$(STAMP) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) "YOSYS=$$(yosys -V)"
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp $(VIEW_FILES)
 	rm -f $(ORFS_RESULTS)/1_*
 	$(ORFS) $(ORFS_NETLIST)
 	cp $(ORFS_NETLIST) $@
 
 # floorplan, power grid and placement
 OPENROAD := BUILD_DIR=$(BUILD) THREADS=$(THREADS) openroad -exit -no_init -threads $(THREADS)
-STAGE_COMMON := flow/common.tcl flow/fences.tcl $(SDC) $(VIEW_FILES)
+STAGE_COMMON := flow/common.tcl flow/fences.tcl $(SDC)
 
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl $(STAGE_COMMON)
+$(BUILD)/2_floorplan.stamp: flow/floorplan.tcl $(STAGE_COMMON) FORCE
+	@$(STAMP) $(OPENROAD_SETTINGS) BANK_SHARE=$(BANK_SHARE)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/2_floorplan.stamp
 	mkdir -p $(LOGS)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
 
-$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(STAGE_COMMON)
+$(BUILD)/3_pdn.stamp: flow/pdn.tcl $(STAGE_COMMON) FORCE
+	@$(STAMP) $(OPENROAD_SETTINGS)
+
+$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb $(BUILD)/3_pdn.stamp
 	mkdir -p $(LOGS)
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/3_pdn.log
 
-$(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb flow/place.tcl flow/clock_gates.tcl flow/scan.tcl $(STAGE_COMMON)
+$(BUILD)/4_place.stamp: flow/place.tcl flow/clock_gates.tcl flow/scan.tcl $(STAGE_COMMON) FORCE
+	@$(STAMP) $(OPENROAD_SETTINGS)
+
+$(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb $(BUILD)/4_place.stamp
 	mkdir -p $(LOGS)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/4_place.log
 
@@ -66,16 +89,28 @@ route: $(BUILD)/6_2_route.odb
 FINAL := $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds
 finish: $(FINAL)
 
-$(BUILD)/5_cts.odb: $(BUILD)/4_place.odb flow/cts.tcl $(STAGE_COMMON)
+$(BUILD)/5_cts.stamp: flow/cts.tcl $(STAGE_COMMON) FORCE
+	@$(STAMP) $(OPENROAD_SETTINGS)
+
+$(BUILD)/5_cts.odb: $(BUILD)/4_place.odb $(BUILD)/5_cts.stamp
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
 
-$(BUILD)/6_1_groute.odb: $(BUILD)/5_cts.odb flow/groute.tcl $(STAGE_COMMON)
+$(BUILD)/6_1_groute.stamp: flow/groute.tcl $(STAGE_COMMON) FORCE
+	@$(STAMP) $(OPENROAD_SETTINGS)
+
+$(BUILD)/6_1_groute.odb: $(BUILD)/5_cts.odb $(BUILD)/6_1_groute.stamp
 	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(LOGS)/6_1_groute.log
 
-$(BUILD)/6_2_route.odb: $(BUILD)/6_1_groute.odb flow/route.tcl $(STAGE_COMMON)
+$(BUILD)/6_2_route.stamp: flow/route.tcl $(STAGE_COMMON) FORCE
+	@$(STAMP) $(OPENROAD_SETTINGS)
+
+$(BUILD)/6_2_route.odb: $(BUILD)/6_1_groute.odb $(BUILD)/6_2_route.stamp
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/6_2_route.log
 
-$(FINAL) &: $(BUILD)/6_2_route.odb flow/finish.tcl scripts/stream_gds.py $(STAGE_COMMON)
+$(BUILD)/6_finish.stamp: flow/finish.tcl scripts/stream_gds.py $(STAGE_COMMON) FORCE
+	@$(STAMP) $(OPENROAD_SETTINGS) PYTHON_EXE=$(PYTHON_EXE)
+
+$(FINAL) &: $(BUILD)/6_2_route.odb $(BUILD)/6_finish.stamp
 	PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
 
 # the placement stage writes the tapped database on its way
