@@ -371,3 +371,26 @@ Full scan uses eight chains, ``scan_in[6:0]`` to ``scan_out[6:0]`` on
 crosses a domain or ends on the first stage of a synchronizer. The ports
 stand in the RTL, with the outputs tied low until stitching. ``scan_en``
 opens every clock gate. ``scan_mode`` bypasses the reset synchronizers.
+
+Known limitations
+-----------------
+
+Both transforms halve the data in every stage, so a correlation peak leaves
+the inverse transform far below full scale. The peak of the sustained
+workload (the ``workload`` case of the testbench) is 47.4 LSB of the inverse
+output at ``FFT_WIDTH`` 16, with a real part of 20 and an imaginary part of
+43, at offset 10 and lag 93. The reference model prints this figure with
+``python3 model/acq_model.py --case tests/cases/workload``.
+
+The grid accumulates the square of the inverse output. At ``ENERGY_SHIFT`` 0
+the workload's peak adds 2,249 to its entry in one pass, and the 1,024
+entries of that pass lie between 0 and 2,249 with a median of 8. A pass of
+this level therefore fills about 3.4% of a grid field, and 29 passes fit
+before the field saturates. The peak is still detected, 8.2 dB above the next
+report. Its amplitude is about 2 LSB below a floating-point evaluation of
+the same case (an energy of 2,249 against 2,431.9), mostly because of the
+rounding towards minus infinity in the 18 halving stages.
+``python3 model/make_cases.py`` prints the margin and both energies. At
+``FFT_WIDTH`` 12 the model's command above with ``--width 12`` finds a
+largest output of 3.2 LSB at offset 5 and lag 63, so the peak is lost in
+rounding there, which is why the width stays at 16.

@@ -349,7 +349,63 @@ def check_transforms(width=16, trials=3):
     return worst_forward, worst_inverse
 
 
+def read_hex(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if line.strip() and not line.startswith("//")]
+
+
+def case_peaks(folder, width=16):
+    """Largest inverse output among the combined lags of each pass and hypothesis of a case folder."""
+    setup_words = read_hex(os.path.join(folder, "setup.hex"))
+    samples = read_hex(os.path.join(folder, "samples.hex"))
+    model = AcqModel(width)
+    model.replica_a = read_hex(os.path.join(folder, "replica_a.hex"))
+    model.replica_b = read_hex(os.path.join(folder, "replica_b.hex"))
+    results = []
+    for p in range(setup_words[0]):
+        setup = dict(zip(SETUP_FIELDS, setup_words[1 + 16 * p:17 + 16 * p]))
+        capture = [capture_word(s) for s in samples[POINTS * p:POINTS * (p + 1)]]
+        energy_shift = setup["ENERGY_SHIFT"] & 0x1F
+        for h in range((setup["HYP_LAST"] & 3) + 1):
+            spectrum = model.forward(capture, setup[f"FREQ{h}"], setup[f"RATE{h}"])
+            energies = []
+            peak = None
+            for o in range(OFFSETS):
+                p_re, p_im = model.product(spectrum, o, setup["OFFSET_STEP"] & 0x1FF, setup[f"ROT{h}"])
+                q_re, q_im = model.inverse(p_re, p_im)
+                for t in range(LAGS):
+                    n = ((setup["LAG_BASE"] & 0x1FE) + t) % POINTS
+                    square = q_re[n] * q_re[n] + q_im[n] * q_im[n]
+                    energies.append(square >> energy_shift)
+                    if peak is None or square > peak[0]:
+                        peak = (square, o, n, q_re[n], q_im[n])
+            results.append((p, h, energy_shift, peak, sorted(energies)))
+    return results
+
+
+def print_case_peaks(folder, width):
+    for p, h, energy_shift, peak, energies in case_peaks(folder, width):
+        square, o, n, q_re, q_im = peak
+        energy = square >> energy_shift
+        print(f"pass {p} hyp {h}: largest inverse output {math.sqrt(square):.1f} LSB "
+              f"({q_re:+d} {q_im:+d}j) at offset {o}, lag {n}, W={width}")
+        print(f"  energies of the pass at ENERGY_SHIFT {energy_shift}: {energies[0]} to {energy}, "
+              f"median {energies[len(energies) // 2]}, {len(energies)} entries")
+        if energy:
+            print(f"  {FIELD_MAX // energy} passes of this peak fit in a grid field ({FIELD_MAX})")
+
+
 if __name__ == "__main__":
+    import argparse
+
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--case", help="case folder: print its peak at the inverse output instead of the self-checks")
+    parser.add_argument("--width", type=int, default=16, help="FFT_WIDTH for --case")
+    args = parser.parse_args()
+    if args.case:
+        print_case_peaks(args.case, args.width)
+        sys.exit(0)
+
     for width, error in check_sine_table().items():
         print(f"sine table W={width}: largest error {error:.3f} LSB")
     for width in (12, 16):
