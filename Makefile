@@ -13,7 +13,7 @@ LOGS := $(BUILD)/logs
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/acq_func.sdc constraints/acq_shift.sdc
 
-.PHONY: all flow views synth floorplan pdn place cts groute route finish check-floorplan early ci ci-function ci-flow picture signoff signoff-scripts clean FORCE
+.PHONY: all flow views synth floorplan pdn place cts groute route finish check-floorplan early ci ci-function ci-flow picture congestion-map signoff signoff-scripts clean FORCE
 all: flow
 flow: finish
 
@@ -155,6 +155,17 @@ signoff-scripts: $(FINAL)
 	  done; \
 	done; \
 	exit $$status
+
+# congestion map of the global route, from the router's own tile figures
+# The router keeps them only in a GUI session, so the route runs again in
+# one without a display. A GUI session exits with 0 even after an error,
+# so the old tables go first and the map fails without new ones.
+MAP ?= $(BUILD)/reports/6_1_groute_congestion.png
+congestion-map: $(BUILD)/5_cts.odb scripts/route_heatmap.tcl scripts/congestion_map.py
+	rm -f $(BUILD)/reports/6_1_groute_heatmap*.csv
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD) THREADS=$(THREADS) openroad -gui -no_init -threads $(THREADS) \
+	  scripts/route_heatmap.tcl 2>&1 | tee $(LOGS)/route_heatmap.log
+	$(PYTHON_EXE) scripts/congestion_map.py $(BUILD)/reports/2_floorplan.rpt $(BUILD)/reports/6_1_groute_heatmap.csv $(MAP)
 
 # layout picture of the routed block for the README
 PICTURE_DEF ?= $(BUILD)/6_final.def

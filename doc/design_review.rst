@@ -202,7 +202,11 @@ a budget, passed. Rows DR-10 and DR-13 concern the first floorplan. Its route
 (``route-2``) left no open net, so DR-10 held there, and DR-13's crossings
 were counted at its placement. The second floorplan has not been routed in
 detail yet, so DR-10 and rows R3-1 to R3-4 stay open for it until the run
-table in ``runs/`` records its route.
+table in ``runs/`` records its route. On the second floorplan the rows stop
+10 um from the SRAMs, so a 40 um gap holds a strip of rows 20 um wide,
+which gets taps at the 14 um checkerboard. DR-12's rule against untapped
+rows is kept by removing strips narrower than 14 um, and the tap rule of
+``signoff run --early`` checks it on every landing.
 
 Review of the second floorplan
 ------------------------------

@@ -77,9 +77,13 @@ interior          bank0, bank1                    R0                         por
                                                                              (top edge)
 ================  ==============================  =========================  ===========================
 
-Every SRAM keeps a halo of 20 um with no rows. The gaps between the SRAMs
-of a row are 40 um, so the halos on both sides meet and a gap holds no row,
-which would be too narrow for a tap. The gaps carry wires only. grid0 is
+The utilization figure counts a halo of 20 um round every SRAM, but the
+rows stop 10 um from each SRAM, so that the logic stands nearer the SRAM
+pins (the global route overflowed by 144,128 with rows 20 um away and by
+94,339 with rows 10 um away, runs ``groute-23`` and ``groute-27``). A 40 um
+gap between two SRAMs of a row then holds a strip of rows 20 um wide,
+which is wide enough for the checkerboard taps at 14 um. Narrower strips
+are removed. grid0 is
 mirrored so that its control end faces the gap to grid1 and not the core's
 west edge, where only the die margin would reach it.
 
@@ -147,12 +151,13 @@ bank0 and bank1 stand upright side by side, 40 um apart. Their halos cover
 the gap, so it holds no row and carries wires only. The pair is centred
 across the interior, which leaves 296.26 um between each bank's halo and
 the interior's side. Vertically, the free height of the interior (its
-height less the island with its halos, 347.96 um) is shared out with 58%
-below the island, since the spectral multiplier and the FFT write side
-below it have more logic than the read side and the combiner above it.
-The banks' top edge then moves to the nearest tile line. This puts
-204.20 um below the island's halo and 143.76 um above it. The share can
-be set by ``BANK_SHARE`` for a global-route trial.
+height less the island with its halos, 347.96 um) is shared out with 80%
+below the island, and the banks' top edge then moves to the nearest tile
+line. This puts 280.10 um below the island's halo and 67.86 um above it.
+Of the shares tried in global-route trials (35, 50, 58 and 80%) and of the
+island at either end of the interior, this one left the least overflow
+(run ``groute-29``, ``runs/ring-2.rst``). The share can be set by
+``BANK_SHARE`` for a trial.
 
 APB corner
 ----------
@@ -392,9 +397,11 @@ met4   0
 
 These are the values with which the first floorplan's global route ended
 with 246 of overflow (run ``route-2``). On the ring, 0.30 / 0.20 / 0.15 /
-0.05 and lower values alike overflowed by tens of thousands, because the
-bands above and below the banks' island are full (``runs/ring-1.rst``), so
-the derating is not what limits the route there.
+0.05 and lower values alike overflowed by tens of thousands, and 0.50 /
+0.35 / 0.10 / 0.10, nearer what the detailed router can realize on met1
+and met2, by 173,718 against 71,059 on the same tree
+(``runs/ring-2.rst``). The interior is full almost everywhere, so the
+derating is not what limits the route there.
 
 First floorplan
 ---------------

@@ -147,12 +147,13 @@ set south_top [tile_line [expr {$core_bottom + $sram_height}] ceil]
 set capture_bottom [clear_bottom capture MYR90 [expr {$south_top + $slot}]]
 set grid3_bottom [clear_bottom grid3 MXR90 [expr {$south_top + $gap}]]
 
-# The banks' island is centred across the interior. Below it stand the
-# spectral multiplier with the fused first inverse stage and the FFT write
-# side, above it the FFT read side and the combiner, and the lower part
-# gets the larger share of the height for its larger logic.
+# The banks' island is centred across the interior, with 80% of the free
+# height below it. Below it stand the spectral multiplier with the fused
+# first inverse stage and the FFT write side, above it the FFT read side and
+# the combiner. Of the shares tried (35, 50, 58 and 80%), 80% left the
+# least global-route overflow (run groute-29).
 set bank_gap 40.0
-set bank_share 0.58
+set bank_share 0.80
 if {[info exists ::env(BANK_SHARE)]} {
   set bank_share $::env(BANK_SHARE)
 }
@@ -299,9 +300,12 @@ foreach layer {met1 met2 met3 met4} {
 }
 
 # rows
-# Rows under a halo and strips narrower than 14 um go, because tapcell
-# leaves such rows without taps.
-cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+# Rows stop 10 um from each SRAM, half the halo that the utilization figure
+# counts. With rows 20 um away the logic stood further from the SRAM pins,
+# and the global route overflowed more (runs groute-23 and groute-27).
+# Strips narrower than 14 um go, because tapcell leaves them without taps.
+set row_halo 10.0
+cut_rows -halo_width_x $row_halo -halo_width_y $row_halo -row_min_width 14
 
 # The keep-out and the strip east of it up to the spectrum SRAM's halo have
 # no rows, and the placement stage blocks them. The strip is the route from
@@ -310,7 +314,7 @@ set strip [list [expr {int($core_left * $dbu)}] [expr {int($core_bottom * $dbu)}
   [expr {int(([lindex [box_of spectrum] 0] - $halo) * $dbu)}] [expr {int($keepout * $dbu)}]]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMax] <= [lindex $strip 2] && [$box yMin] < [lindex $strip 3]} {
+  if {[$box xMin] < [lindex $strip 2] && [$box yMin] < [lindex $strip 3]} {
     odb::dbRow_destroy $row
   }
 }

@@ -11,11 +11,6 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# derating of the signal layers
-# met4 carries no cell pins, and met2 and the horizontal layers keep a
-# small share for pin access. On the ring, higher derating only added to
-# the overflow of the bands round the banks (runs groute-19 to groute-21).
-set route_derating {met1 0.15 met2 0.05 met3 0.15 met4 0.0}
 dict for {layer derating} $route_derating {
   set_global_routing_layer_adjustment $layer $derating
 }
