@@ -13,7 +13,7 @@ LOGS := $(BUILD)/logs
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/acq_func.sdc constraints/acq_shift.sdc
 
-.PHONY: all flow views synth floorplan pdn place cts groute route finish check-floorplan early ci ci-function ci-flow picture congestion-map signoff signoff-scripts clean FORCE
+.PHONY: all flow views synth floorplan pdn place cts groute route finish check-floorplan early ci ci-function ci-flow picture congestion-map signoff signoff-scripts views-handoff check-handoff clean FORCE
 all: flow
 flow: finish
 
@@ -155,6 +155,48 @@ signoff-scripts: $(FINAL)
 	  done; \
 	done; \
 	exit $$status
+
+# hand-off views
+# Both revisions hand off into one folder. The ECO's views are built by the
+# same rules from its own build folder, constraints and sign-off report,
+# under its own name (VIEW_BUILD, VIEW_CONSTRAINTS, VIEW_REPORT, VIEW_NAME).
+VIEW_BUILD ?= $(BUILD)
+VIEW_CONSTRAINTS ?= constraints
+VIEW_REPORT ?= build/signoff/acq/report.json
+VIEW_NAME ?= acq
+HANDOFF := $(BUILD)/handoff
+SLOW_CORNER := ss_100C_1v60
+VIEW_PREFIX := $(HANDOFF)/$(VIEW_NAME)
+VIEW_OPENROAD = BUILD_DIR=$(VIEW_BUILD) HANDOFF_DIR=$(HANDOFF) VIEW_NAME=$(VIEW_NAME) VIEWS=$(VIEWS) \
+  openroad -exit -no_init -threads $(THREADS)
+HANDOFF_LAYOUT := $(addprefix $(VIEW_PREFIX),.lef .v .pg.v _pins.csv)
+HANDOFF_FILES := $(VIEW_PREFIX).gds $(HANDOFF_LAYOUT) \
+  $(foreach corner,$(SIGNOFF_CORNERS),$(addprefix $(VIEW_PREFIX)_$(corner),.lib .spef .txt)) \
+  $(foreach mode,$(SIGNOFF_MODES),$(VIEW_PREFIX)_$(mode).sdc)
+
+views-handoff: $(HANDOFF_FILES)
+
+$(VIEW_PREFIX).gds: $(VIEW_BUILD)/6_final.gds
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF_LAYOUT) &: $(VIEW_BUILD)/6_final.odb flow/views.tcl
+	mkdir -p $(VIEW_BUILD)/logs
+	$(VIEW_OPENROAD) flow/views.tcl 2>&1 | tee $(VIEW_BUILD)/logs/views.log
+
+$(VIEW_PREFIX)_%.lib $(VIEW_PREFIX)_%.spef $(VIEW_PREFIX)_%.txt: $(VIEW_BUILD)/6_final.odb $(VIEW_CONSTRAINTS)/acq_func.sdc flow/views_corner.tcl $(VIEW_FILES)
+	mkdir -p $(VIEW_BUILD)/logs
+	CORNER=$* SDC_FILE=$(VIEW_CONSTRAINTS)/acq_func.sdc $(VIEW_OPENROAD) flow/views_corner.tcl 2>&1 | tee $(VIEW_BUILD)/logs/views_$*.log
+
+$(VIEW_PREFIX)_%.sdc: $(VIEW_CONSTRAINTS)/acq_%.sdc $(VIEW_PREFIX)_$(SLOW_CORNER).spef flow/views_mode.tcl
+	mkdir -p $(VIEW_BUILD)/logs
+	CORNER=$(SLOW_CORNER) MODE=$* SDC_FILE=$< $(VIEW_OPENROAD) flow/views_mode.tcl 2>&1 | tee $(VIEW_BUILD)/logs/views_$*.log
+
+check-handoff: $(HANDOFF_FILES)
+	mkdir -p $(VIEW_BUILD)/logs
+	HANDOFF_DIR=$(HANDOFF) VIEW_NAME=$(VIEW_NAME) BUILD_DIR=$(VIEW_BUILD) SIGNOFF_REPORT=$(VIEW_REPORT) \
+	  CORNERS="$(SIGNOFF_CORNERS)" MODES="$(SIGNOFF_MODES)" FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_init -threads $(THREADS) scripts/check_handoff.tcl 2>&1 | tee $(VIEW_BUILD)/logs/check_handoff.log
 
 # congestion map of the global route, from the router's own tile figures
 # The router keeps them only in a GUI session, so the route runs again in
