@@ -62,7 +62,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
 
-$(BUILD)/2_floorplan.stamp: flow/floorplan.tcl $(STAGE_COMMON) FORCE
+$(BUILD)/2_floorplan.stamp: flow/floorplan.tcl signoff/acq.limits.toml $(STAGE_COMMON) FORCE
 	@$(STAMP) $(OPENROAD_SETTINGS) BANK_SHARE=$(BANK_SHARE)
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/2_floorplan.stamp

@@ -264,6 +264,18 @@ if {$utilization - [planned_utilization $rows] > [planned_utilization [expr {$ro
 set die_height [expr {$rows * $row_height}]
 set die_width [expr {1.5 * $die_height}]
 
+# The outline's goal in the locked limits bounds the die area.
+set limits [open signoff/acq.limits.toml]
+set limits_text [read $limits]
+close $limits
+if {![regexp {figure = "die_area_um2"\s+min = ([0-9.]+)\s+max = ([0-9.]+)} $limits_text -> area_min area_max]} {
+  error "no die_area_um2 goal in signoff/acq.limits.toml"
+}
+set die_area [expr {$die_width * $die_height}]
+if {$die_area < $area_min || $die_area > $area_max} {
+  error [format "die area %.0f um2 at %d rows is outside the locked window %s to %s" $die_area $rows $area_min $area_max]
+}
+
 initialize_floorplan -site unithd \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
