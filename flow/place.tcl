@@ -81,47 +81,59 @@ foreach inst [$block getInsts] {
   }
 }
 
-# nets through the neck
+# nets through the neck and the slot
 # The corner fence's only way to the interior is the neck between grid2 and
-# grid3, so every net with pins on both sides of the fence's edge runs
-# through it. Ports count as pins.
+# grid3, and the strip above the keep-out's is the slot between capture and
+# the south row. A net with pins on both sides of either passes through it.
+# Ports count as pins.
+proc crossing_nets {inside} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set sides {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      dict set sides [{*}$inside $x $y] 1
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      dict set sides [{*}$inside [$box xMin] [$box yMin]] 1
+    }
+    if {[dict size $sides] == 2} {
+      incr count
+    }
+  }
+  return $count
+}
+
 set corner [lindex [[$block findRegion apb_corner] getBoundaries] 0]
 proc in_corner {x y} {
   global corner
-  return [expr {$x >= [$corner xMin] && $x <= [$corner xMax] && $y >= [$corner yMin] && $y <= [$corner yMax]}]
+  return [expr {$x >= [$corner xMin] && $y >= [$corner yMin]}]
 }
-set neck_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
+set neck_nets [crossing_nets in_corner]
+
+foreach inst [$block getInsts] {
+  if {[regexp {^u_capture[./]u_macro$} [$inst getName]]} {
+    set slot_top [[$inst getBBox] yMin]
   }
-  set inside 0
-  set outside 0
-  foreach iterm [$net getITerms] {
-    lassign [[$iterm getInst] getLocation] x y
-    if {[in_corner $x $y]} {
-      set inside 1
-    } else {
-      set outside 1
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    if {[in_corner [$box xMin] [$box yMin]] || [$box xMin] >= [$corner xMax]} {
-      set inside 1
-    } else {
-      set outside 1
-    }
-  }
-  if {$inside && $outside} {
-    incr neck_nets
+  if {[regexp {^u_spectrum[./]u_macro$} [$inst getName]]} {
+    set slot_left [[$inst getBBox] xMin]
   }
 }
+proc in_strip {x y} {
+  global slot_top slot_left
+  return [expr {$x < $slot_left && $y < $slot_top}]
+}
+set slot_nets [crossing_nets in_strip]
 
 set report [open $report_dir/4_place.rpt w]
 puts $report [format "cells, taps in         %d" $cell_count]
 puts $report [format "cell area, taps in     %.0f um2" $cell_area]
 puts $report [format "nets through the neck  %d" $neck_nets]
+puts $report [format "nets through the slot  %d" $slot_nets]
 puts $report [format "setup WNS, slow        %.3f ns" [sta::worst_slack -max -scene slow]]
 puts $report [format "setup TNS, slow        %.3f ns" [sta::total_negative_slack -max -scene slow]]
 puts $report [format "hold WNS, fast         %.3f ns" [sta::worst_slack -min -scene fast]]
