@@ -79,6 +79,35 @@ place-22    placement     n/r         n/r       n/r         not run   --      n/
 place-23    placement     -2.648      -377.83   +0.162      not run   --      575,292       ring-1
 cts-15      clock tree    -0.251      -0.36     +0.044      not run   --      n/r           ring-1
 groute-27   global route  n/r         n/r       n/r         94,339    --      n/r           ring-1
+place-24    placement     -2.826      -173.40   +0.136      not run   --      573,301       ring-2
+cts-16      clock tree    -0.058      -0.27     +0.024      not run   --      n/r           ring-2
+groute-28   global route  n/r         n/r       n/r         101,389   --      n/r           ring-2
+place-25    placement     -2.357      -465.30   +0.160      not run   --      574,216       ring-2
+cts-17      clock tree    -0.033      -0.03     +0.044      not run   --      n/r           ring-2
+groute-29   global route  n/r         n/r       n/r         71,059    --      n/r           ring-2
+place-26    placement     -4.379      -264.36   +0.160      not run   --      589,826       ring-2
+cts-18      clock tree    -0.407      -1.57     +0.045      not run   --      n/r           ring-2
+groute-30   global route  n/r         n/r       n/r         168,661   --      n/r           ring-2
+place-27    placement     -5.052      -117.83   +0.158      not run   --      571,125       ring-2
+cts-19      clock tree    -0.067      -0.16     +0.043      not run   --      n/r           ring-2
+groute-31   global route  n/r         n/r       n/r         75,365    --      n/r           ring-2
+place-28    placement     n/r         n/r       n/r         not run   --      n/r           ring-2
+place-29    placement     -2.272      -100.55   +0.159      not run   --      570,714       ring-2
+cts-20      clock tree    -0.134      -1.20     +0.035      not run   --      n/r           ring-2
+groute-32   global route  n/r         n/r       n/r         96,638    --      n/r           ring-2
+place-30    placement     -2.249      -406.91   +0.159      not run   --      570,665       ring-2
+cts-21      clock tree    -0.082      -0.15     +0.042      not run   --      n/r           ring-2
+groute-33   global route  n/r         n/r       n/r         87,775    --      n/r           ring-2
+groute-34   global route  n/r         n/r       n/r         n/r (h)   --      n/r           ring-2
+groute-35   global route  n/r         n/r       n/r         173,718   --      n/r           ring-2
+groute-36   global route  n/r         n/r       n/r         72,314    --      n/r           ring-2
+route-3     detailed      n/r         n/r       n/r         71,059    (i)     n/r           ring-2
+place-31    placement     -3.066      -202.05   +0.159      not run   --      574,919       ring-2
+cts-22      clock tree    -0.162      -0.22     +0.035      not run   --      n/r           ring-2
+groute-37   global route  n/r         n/r       n/r         73,399    --      n/r           ring-2
+place-33    placement     -2.357      -465.30   +0.160      not run   --      574,216       ring-2
+cts-24      clock tree    -0.033      -0.03     +0.044      not run   --      n/r           ring-2
+groute-39   global route  n/r         n/r       n/r         71,059    --      n/r           ring-2
 ==========  ============  ==========  ========  ==========  ========  ======  ============  ===================
 
 (a) after ``repair_design`` on the synthesized netlist, with zero wire length.
@@ -94,6 +123,9 @@ groute-27   global route  n/r         n/r       n/r         94,339    --      n/
 (g) trial routes without the router's summary: 32,969 and 27,679 of
     two-dimensional overflow summed over the congestion report's tiles,
     against 71,613 for ``groute-19``.
+(h) the router's second engine (``-use_cugr``): 68,670 nets over capacity
+    in its own count.
+(i) stopped in the first iteration at 150,529 violations.
 
 ``place-1`` is the first placement of the full netlist (RTL of 24 December
 before the interrupt fix), followed by a global-route estimate.
