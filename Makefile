@@ -95,7 +95,7 @@ $(BUILD)/5_cts.stamp: flow/cts.tcl $(STAGE_COMMON) FORCE
 $(BUILD)/5_cts.odb: $(BUILD)/4_place.odb $(BUILD)/5_cts.stamp
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
 
-$(BUILD)/6_1_groute.stamp: flow/groute.tcl $(STAGE_COMMON) FORCE
+$(BUILD)/6_1_groute.stamp: flow/groute.tcl flow/groute_setup.tcl $(STAGE_COMMON) FORCE
 	@$(STAMP) $(OPENROAD_SETTINGS)
 
 $(BUILD)/6_1_groute.odb: $(BUILD)/5_cts.odb $(BUILD)/6_1_groute.stamp
@@ -203,7 +203,7 @@ check-handoff: $(HANDOFF_FILES)
 # one without a display. A GUI session exits with 0 even after an error,
 # so the old tables go first and the map fails without new ones.
 MAP ?= $(BUILD)/reports/6_1_groute_congestion.png
-congestion-map: $(BUILD)/5_cts.odb scripts/route_heatmap.tcl scripts/congestion_map.py
+congestion-map: $(BUILD)/5_cts.odb flow/groute_setup.tcl scripts/route_heatmap.tcl scripts/congestion_map.py
 	rm -f $(BUILD)/reports/6_1_groute_heatmap*.csv
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD) THREADS=$(THREADS) openroad -gui -no_init -threads $(THREADS) \
 	  scripts/route_heatmap.tcl 2>&1 | tee $(LOGS)/route_heatmap.log

@@ -17,12 +17,6 @@ set met5_offset 13.6
 set met5_width 1.6
 set met5_spacing 1.6
 
-# derating of the signal layers
-# met4 carries no cell pins, and met2 and the horizontal layers keep a
-# small share for pin access. On the ring, higher derating only added to
-# the overflow of the bands round the banks (runs groute-19 to groute-21).
-set route_derating {met1 0.15 met2 0.05 met3 0.15 met4 0.0}
-
 set sdc_file constraints/acq_func.sdc
 file mkdir $report_dir
 

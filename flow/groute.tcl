@@ -1,19 +1,5 @@
 source flow/common.tcl
-load_design $build_dir/5_cts.odb
-set_propagated_clock [all_clocks]
-
-# The tree's non-default rule doubles the clock nets' spacing, and the
-# router restarted its iterations each time that it had to drop it for a
-# congested clock net. The clock nets are routed with the default rule.
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
-
-dict for {layer derating} $route_derating {
-  set_global_routing_layer_adjustment $layer $derating
-}
+source flow/groute_setup.tcl
 
 # Overflow is reported, not fatal, so that the congestion map and the
 # database stay for reading while it remains. The router's extra iterations

@@ -4,16 +4,7 @@
 # after exit 1 too, so the caller judges by the tables written.
 if {[catch {
   source flow/common.tcl
-  load_design $build_dir/5_cts.odb
-  set_propagated_clock [all_clocks]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
-    }
-  }
-  dict for {layer derating} $route_derating {
-    set_global_routing_layer_adjustment $layer $derating
-  }
+  source flow/groute_setup.tcl
   global_route -allow_congestion -verbose -congestion_iterations 20
 
   # usage over capacity of every tile, all layers, then each layer
