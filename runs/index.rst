@@ -108,6 +108,12 @@ groute-37   global route  n/r         n/r       n/r         73,399    --      n/
 place-33    placement     -2.357      -465.30   +0.160      not run   --      574,216       ring-2
 cts-24      clock tree    -0.033      -0.03     +0.044      not run   --      n/r           ring-2
 groute-39   global route  n/r         n/r       n/r         71,059    --      n/r           ring-2
+place-34    placement     -2.325      -127.49   +0.154      not run   --      578,123       ring-2
+cts-25      clock tree    -0.032      -0.04     +0.050      not run   --      n/r           ring-2
+groute-40   global route  n/r         n/r       n/r         59,834    --      n/r           ring-2
+place-35    placement     -2.234      -104.09   +0.159      not run   --      580,688       ring-2
+cts-26      clock tree    +0.022      0         +0.053      not run   --      n/r           ring-2
+groute-41   global route  n/r         n/r       n/r         44,101    --      n/r           ring-2
 ==========  ============  ==========  ========  ==========  ========  ======  ============  ===================
 
 (a) after ``repair_design`` on the synthesized netlist, with zero wire length.

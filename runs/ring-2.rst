@@ -135,6 +135,32 @@ A detailed route of ``groute-29``'s solution (``route-3``) was started as a
 probe and stopped in its first iteration, which read 150,529 violations
 with 30% of the die done.
 
+Larger outlines, as probes for the plan
+---------------------------------------
+
+Two probes took the outline from a lower utilization target, with every
+other setting of ``groute-39``. They break the locked outline goal and
+serve only to size a revision of the plan (scripts outside the project,
+floorplan stage without its outline check):
+
+=========  ===========  ===================  ========  ==========  ========  ========
+Run        Utilization  Die (um)             Die area  Setup (ns)  Overflow  Wire (m)
+=========  ===========  ===================  ========  ==========  ========  ========
+groute-39  46.06%       2,525.52 x 1,683.68  4.25 mm2  -0.033      71,059    6.50
+groute-40  40.05%       2,578.56 x 1,719.04  4.43 mm2  -0.032      59,834    6.35
+groute-41  36.10%       2,623.44 x 1,748.96  4.59 mm2  +0.022      44,101    6.07
+=========  ===========  ===================  ========  ==========  ========  ========
+
+Utilization is the floorplan stage's figure, and setup is after the tree
+(``cts-25`` and ``cts-26``). Because the SRAMs keep their size, 8% more die
+gives the interior 28% more placeable area, yet the overflow fell by only
+38%. Most of it stays on met1 and met2 (14,066 and 22,794 in ``groute-41``)
+while met3 and met4 carry 37% and 24% of their capacity, so the added rows
+widen the bands too little for the local wire round the cells. A
+least-squares line through the three points reaches zero near 19%
+utilization, which would take about 40% more die. That is an
+extrapolation, not a run.
+
 Cause
 -----
 
@@ -144,7 +170,9 @@ router needs 6.5 m or more to connect them inside an interior that it fills
 to between 80 and 120% almost everywhere. No bank position, placement
 density or derating tried here leaves it below its capacity. The ring as
 planned, at 46% utilization of the locked outline with signals on met1 to
-met4, holds the cells but not their wire. A route needs either more
-routing area in the interior (a larger outline, or SRAMs moved out of the
-interior's middle) or markedly less wire from the netlist, which is a
-change of the plan and of the locked outline.
+met4, holds the cells but not their wire, and the probes show that a
+slightly larger outline does not change that. A route needs a different
+arrangement of the floorplan, with wider bands where the buses run, or
+markedly less wire from the netlist. Either is a change of the plan and of
+the locked outline goal, so the flow stops at global route until the plan
+is revised.
