@@ -30,14 +30,26 @@ Liberty             ``acq_ss_100C_1v60.lib``,       timing model of the ports at
                     ``acq_tt_025C_1v80.lib``,       in ``func``
                     ``acq_ff_n40C_1v95.lib``
 netlist             ``acq.v``                       routed gate-level netlist, scan stitched,
-                                                    SRAMs as instances
+                                                    SRAMs as instances, taps and fill left out
+netlist with        ``acq.pg.v``                    the same with the VDD and VSS ports and
+supplies                                            every instance of the layout
 SPEF                ``acq_ss_100C_1v60.spef``,      parasitics extracted from the layout at
                     ``acq_tt_025C_1v80.spef``,      maximum, nominal and minimum RC
                     ``acq_ff_n40C_1v95.spef``
 SDC                 ``acq_func.sdc``,               constraints of each mode
                     ``acq_shift.sdc``
 pin placement       ``acq_pins.csv``                name, edge, layer and position of every pin
+model notes         ``acq_ss_100C_1v60.txt`` and    mean clock arrivals at the ports, and the
+                    one for each other corner       SRAM arcs' typical-only source
 ==================  ==============================  =============================================
+
+``make check-handoff`` reads the views back: the LEF beside the kit's LEF
+against the layout's die and pins, each Liberty's ports against the
+netlist and its setup and clock-to-output figures against the port
+budgets, each SPEF's nets against the routed nets, and the layout and GDS
+against the digests of the sign-off record. Each corner's model is written
+in a session of its own, since with several corners loaded the fast model
+takes the slow clock-to-output.
 
 The ECO revision's views have the same names with ``acq-eco`` in place of
 ``acq``. The PDK has only a typical view of the SRAMs, which is used at
