@@ -4,8 +4,8 @@ First pass to GDS
 ``route-1`` is ``groute-12`` (the spectrum copy on bank port 0, equal
 channel heights) routed in detail by ``flow/route.tcl``, filled and
 streamed by ``flow/finish.tcl``, and judged by ``signoff run``. The global
-route still overflowed by 11,152, so this is the dirty pass that the
-milestone asks for, run to list every miss. Antenna repair was left out
+route still overflowed by 11,152, so this is a first pass to the end of
+the flow, run to list every miss. Antenna repair was left out
 (``runs/congestion-3.rst``).
 
 The detailed router ran iterations 0 to 4 at twelve threads in 108
