@@ -3,7 +3,8 @@ The SRAM ring: bank position, placement density and the interior's capacity
 
 These runs continue ``runs/ring-1.rst`` from the 10 um rows of ``groute-27``
 (``place-23``), on the same synthesized netlist, with the global-route
-derating of ``flow/groute.tcl`` (0.15 / 0.05 / 0.15 / 0 on met1 to met4)
+derating of ``flow/groute_setup.tcl`` (0.15 / 0.05 / 0.15 / 0 on met1 to
+met4)
 unless stated. Each changes one thing with its reason, and each was
 judged at global route. None was routed in detail to the end.
 
@@ -46,44 +47,44 @@ They gave the same figures to the last digit: 108 nets through the neck,
 -0.033 ns of setup and +0.044 ns of hold after the tree, 0.353 ns of skew at
 ss, and an overflow of 71,059 with 6.50 m of wire. The floorplan check
 passes all 23 rules on ``place-33`` (utilization 46.32%). As in the
-earlier runs, the stage's antenna repair then failed to legalize its
-diodes in the overflowing route (DPL-0036), so it wrote no database. The placement
-stage now also counts the nets through the slot between capture and the
-south row: 35 on ``place-33``'s database.
+earlier runs, the groute stage's antenna repair could not legalize its
+diodes in the overflowing route (DPL-0036), so the stage wrote no
+database. The placement stage now also counts the nets through the slot
+between capture and the south row: 35 on ``place-33``'s database.
 
 What the runs show
 ------------------
 
 The banks nearer the north row (``groute-29``) left the least overflow and
 the best slack and skew, and ``flow/floorplan.tcl`` now places them so.
-The rows stop 10 um from each SRAM, as in ``place-23``. Every other change
-made the route worse:
+The rows stop 10 um from each SRAM, as in ``place-23``. No other change
+did better:
 
 * A lower placement density spread the logic over the whole interior,
   which lengthened the wire by 13% and raised the overflow by 79%.
-* A higher one shortened the wire by 4% but packed the bands round the
-  banks, and the overflow rose by a third.
+* A higher one shortened the wire by 4%, but the overflow rose by a
+  third.
 * Moving the spectrum SRAM between the replicas, so that its read data
-  reach both multipliers from the middle, changed neither the wire nor the
-  overflow. The placer kept the multipliers where their other operands
-  are, and ``flow/floorplan.tcl`` keeps the plan's order.
-* The banks at the west end shortened the wire but moved the full band to
-  the island's east side.
+  reach both multipliers from the middle, left the wire as it was and the
+  overflow 7% higher, so ``flow/floorplan.tcl`` keeps the plan's order.
+* The banks at the west end shortened the wire by 7% and brought the
+  overflow to 75,365, close to the 80% share's but not below it.
+* A placement that is not timing-driven left the same overflow (73,399)
+  with worse slack after the tree.
 
 Where the wire goes
 -------------------
 
-The congestion report of the groute stage lists at most 10,000 tiles in
-each direction, and for ``groute-29`` 18,479 of the 20,000 that it lists
-lie where the capacity is zero, over the SRAMs. The maps of
-``runs/ring-1.rst`` were drawn from that report, so they showed the wire
-over the SRAMs and left out most of the full tiles of the interior. ``scripts/route_heatmap.tcl``
+The congestion report of the groute stage lists at most 10,000 tiles in each
+direction, and for ``groute-29`` 18,479 of the 20,000 that it lists lie
+where the capacity is zero, over the SRAMs. The maps of ``runs/ring-1.rst``
+were drawn from that report, so they showed the wire over the SRAMs and left
+out most of the full tiles of the interior. ``scripts/route_heatmap.tcl``
 now reads the router's own figure for every tile (``make congestion-map``),
 and ``runs/groute-39.png`` is drawn from it for the clean checkout's route,
-which equals ``groute-29``: yellow is 80 to 100% of a
-tile's capacity, orange 100 to 120%, red above. Over the SRAMs only tiles
-that carry wire are shaded. The keep-out reads full because its
-obstructions leave no capacity.
+which equals ``groute-29``: yellow is 80 to 100% of a tile's capacity,
+orange 100 to 120%, red above. Over the SRAMs only tiles that carry wire are
+shaded. The keep-out reads full because its obstructions leave no capacity.
 
 For that route the map gives:
 
