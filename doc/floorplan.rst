@@ -154,8 +154,9 @@ the interior's side. Vertically, the free height of the interior (its
 height less the island with its halos, 347.96 um) is shared out with 80%
 below the island, and the banks' top edge then moves to the nearest tile
 line. This puts 280.10 um below the island's halo and 67.86 um above it.
-Of the shares tried in global-route trials (35, 50, 58 and 80%) and of the
-island at either end of the interior, this one left the least overflow
+Of the shares tried in global-route trials (35, 50, 58 and 80%), of the
+island at either end of the interior and of the banks turned with their
+write edges facing one logic column, this one left the least overflow
 (run ``groute-29``, ``runs/ring-2.rst``). The share can be set by
 ``BANK_SHARE`` for a trial.
 

@@ -114,6 +114,12 @@ groute-40   global route  n/r         n/r       n/r         59,834    --      n/
 place-35    placement     -2.234      -104.09   +0.159      not run   --      580,688       ring-2
 cts-26      clock tree    +0.022      0         +0.053      not run   --      n/r           ring-2
 groute-41   global route  n/r         n/r       n/r         44,101    --      n/r           ring-2
+place-36    placement     -2.981      -144.92   +0.161      not run   --      577,489       ring-2
+cts-27      clock tree    -0.013      -0.02     +0.054      not run   --      n/r           ring-2
+groute-42   global route  n/r         n/r       n/r         146,509   --      n/r           ring-2
+place-37    placement     -3.688      -276.37   +0.160      not run   --      587,437       ring-2
+cts-28      clock tree    -0.359      -1.73     +0.039      not run   --      n/r           ring-2
+groute-43   global route  n/r         n/r       n/r         263,990   --      n/r           ring-2
 ==========  ============  ==========  ========  ==========  ========  ======  ============  ===================
 
 (a) after ``repair_design`` on the synthesized netlist, with zero wire length.

@@ -25,6 +25,9 @@ Runs         Change from ``place-23``                    HPWL (m)   Setup (ns)  
 29/20/32     as 25, density 0.80                         3.10       -0.134      0.368  96,638    6.81
 30/21/33     as 27, 80% below, density 0.80              3.06       -0.082      0.394  87,775    6.53
 31/22/37     as 25, placement not timing-driven          3.23       -0.162      0.368  73,399    6.53
+36/27/42     banks turned, write edges facing a column   3.31       -0.013      0.369  146,509   7.64
+             of 120 um between them, 80% below
+37/28/43     as 36, island centred (50% below)           3.78       -0.359      0.426  263,990   9.42
 ===========  ==========================================  =========  ==========  =====  ========  =======
 
 Runs are named place / cts / groute. (a) after legalization (DPL-0022).
@@ -55,8 +58,8 @@ between capture and the south row: 35 on ``place-33``'s database.
 What the runs show
 ------------------
 
-The banks nearer the north row (``groute-29``) left the least overflow and
-the best slack and skew, and ``flow/floorplan.tcl`` now places them so.
+The banks upright and nearer the north row (``groute-29``) left the least
+overflow and the best skew, and ``flow/floorplan.tcl`` now places them so.
 The rows stop 10 um from each SRAM, as in ``place-23``. No other change
 did better:
 
@@ -71,6 +74,11 @@ did better:
   overflow to 75,365, close to the 80% share's but not below it.
 * A placement that is not timing-driven left the same overflow (73,399)
   with worse slack after the tree.
+* The banks turned (bank0 MYR90, bank1 MXR90), so that their write edges
+  face one logic column 120 um wide, doubled the overflow at 80% below and
+  nearly quadrupled it centred. The turned island is 480 um high, against
+  398 um upright, so both bands lose height. Their supply pieces connected
+  (16 met5 pieces on four turned SRAMs, both nets whole).
 
 Where the wire goes
 -------------------
