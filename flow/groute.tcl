@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/fences.tcl
 source flow/groute_setup.tcl
 
 # Overflow is reported, not fatal, so that the congestion map and the
@@ -12,7 +13,40 @@ global_route -allow_congestion -verbose -congestion_iterations 20 \
 # LEF, so their nets are repaired too. The repair's own reroute stops on
 # any overflow that is left (GRT-0232) unless it may leave congestion, as
 # the global route does.
-repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+# Diodes for the pins along an SRAM's far edge start hundreds of um from
+# the nearest row, beyond the reach of the repair's own legalization, which
+# then stops with DPL-0036 and leaves its last diodes where they were
+# inserted. Those are legalized with the flow's longer reach, and a diode
+# that had to move more than 20 um from its pin is removed again, since it
+# protects nothing there. The repair's later iterations are lost, and the
+# detailed route's antenna check shows what remains.
+if {[catch {repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion} message]} {
+  puts "antenna repair stopped: $message"
+  set block [ord::get_db_block]
+  set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+  global_route -start_incremental
+  set inserted [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      dict set inserted $inst [$inst getLocation]
+    }
+  }
+  legalize
+  set removed 0
+  dict for {inst location} $inserted {
+    lassign $location x y
+    lassign [$inst getLocation] new_x new_y
+    if {abs($new_x - $x) + abs($new_y - $y) > $reach} {
+      foreach iterm [$inst getITerms] {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "antenna repair: $removed diodes removed, more than 20 um from their pins"
+  global_route -end_incremental -allow_congestion
+}
 global_connect
 check_placement -verbose
 write_db $build_dir/6_1_groute.odb
