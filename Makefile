@@ -13,7 +13,7 @@ LOGS := $(BUILD)/logs
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/acq_func.sdc constraints/acq_shift.sdc
 
-.PHONY: all flow views synth floorplan pdn place cts groute route finish check-floorplan early ci ci-function ci-flow picture congestion-map signoff signoff-scripts views-handoff check-handoff clean FORCE
+.PHONY: all flow views synth floorplan pdn place cts groute route finish eco check-floorplan check-floorplan-eco eco-count early ci ci-function ci-flow picture congestion-map signoff signoff-scripts signoff-scripts-eco views-handoff views-handoff-eco check-handoff check-handoff-eco clean FORCE
 all: flow
 flow: finish
 
@@ -113,6 +113,31 @@ $(BUILD)/6_finish.stamp: flow/finish.tcl scripts/stream_gds.py $(STAGE_COMMON) F
 $(FINAL) &: $(BUILD)/6_2_route.odb $(BUILD)/6_finish.stamp
 	PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
 
+# ECO revision
+# The ECO starts from the base revision's routed database, which the stages
+# above rebuild unchanged, and writes its own build folder. Its finish stage
+# is the base revision's script.
+ECO_BUILD := build/acq-eco
+ECO_FINAL := $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.gds
+ECO_SDC := constraints/acq_eco_func.sdc constraints/acq_eco_shift.sdc
+OPENROAD_ECO := BASE_DIR=$(BUILD) BUILD_DIR=$(ECO_BUILD) THREADS=$(THREADS) openroad -exit -no_init -threads $(THREADS)
+
+eco: $(ECO_FINAL)
+
+$(ECO_BUILD)/6_2_route.stamp: flow/eco.tcl $(ECO_SDC) $(STAGE_COMMON) FORCE
+	@$(STAMP) $(OPENROAD_SETTINGS)
+
+$(ECO_BUILD)/6_2_route.odb: $(BUILD)/6_final.odb $(ECO_BUILD)/6_2_route.stamp
+	mkdir -p $(ECO_BUILD)/logs
+	ln -sfn ../acq/views $(ECO_BUILD)/views
+	$(OPENROAD_ECO) flow/eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_2_route.log
+
+$(ECO_BUILD)/6_finish.stamp: flow/finish.tcl scripts/stream_gds.py $(STAGE_COMMON) FORCE
+	@$(STAMP) $(OPENROAD_SETTINGS) PYTHON_EXE=$(PYTHON_EXE)
+
+$(ECO_FINAL) &: $(ECO_BUILD)/6_2_route.odb $(ECO_BUILD)/6_finish.stamp
+	PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD_ECO) flow/finish.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_finish.log
+
 # the placement stage writes the tapped database on its way
 $(BUILD)/4_1_taps.odb: $(BUILD)/4_place.odb ;
 
@@ -138,10 +163,12 @@ ci-flow:
 SIGNOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 SIGNOFF_MODES := func shift
 
-signoff: $(FINAL) check-floorplan
+signoff: $(FINAL) $(ECO_FINAL) check-floorplan
 	status=0; \
 	signoff run signoff/acq.toml --record -j $(THREADS) || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
+	signoff run signoff/acq.toml -D variant=eco --record -j $(THREADS) || status=1; \
+	$(MAKE) signoff-scripts-eco || status=1; \
 	exit $$status
 
 signoff-scripts: $(FINAL)
@@ -156,12 +183,32 @@ signoff-scripts: $(FINAL)
 	done; \
 	exit $$status
 
+# The ECO keeps the base revision's chains, so their list serves both.
+signoff-scripts-eco: $(ECO_FINAL)
+	status=0; \
+	scripts/scan_shift.sh $(ECO_BUILD)/6_final.v $(BUILD)/scan_chains.txt $(ECO_BUILD)/scan_shift || status=1; \
+	scripts/reset_x.sh -o $(ECO_BUILD)/reset_x/final $(ECO_BUILD)/6_final.v || status=1; \
+	for corner in $(SIGNOFF_CORNERS); do \
+	  for mode in $(SIGNOFF_MODES); do \
+	    CORNER=$$corner MODE=$$mode ODB=$(ECO_BUILD)/6_final.odb SDC=constraints/acq_eco_$$mode.sdc \
+	      $(OPENROAD) scripts/clock_skew.tcl || status=1; \
+	  done; \
+	done; \
+	$(MAKE) check-floorplan-eco eco-count || status=1; \
+	exit $$status
+
+check-floorplan-eco: $(ECO_FINAL) $(BUILD)/4_1_taps.odb
+	ODB=$(ECO_BUILD)/6_final.odb REVISION=eco $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(ECO_BUILD)/logs/check_floorplan.log
+
+eco-count: $(FINAL) $(ECO_FINAL)
+	BASE=$(BUILD)/6_final.odb ECO=$(ECO_BUILD)/6_final.odb openroad -exit -no_init scripts/eco_count.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_count.log
+
 # hand-off views
 # Both revisions hand off into one folder. The ECO's views are built by the
 # same rules from its own build folder, constraints and sign-off report,
-# under its own name (VIEW_BUILD, VIEW_CONSTRAINTS, VIEW_REPORT, VIEW_NAME).
+# under its own name (VIEW_BUILD, VIEW_SDC, VIEW_REPORT, VIEW_NAME).
 VIEW_BUILD ?= $(BUILD)
-VIEW_CONSTRAINTS ?= constraints
+VIEW_SDC ?= constraints/acq
 VIEW_REPORT ?= build/signoff/acq/report.json
 VIEW_NAME ?= acq
 HANDOFF := $(BUILD)/handoff
@@ -184,11 +231,11 @@ $(HANDOFF_LAYOUT) &: $(VIEW_BUILD)/6_final.odb flow/views.tcl
 	mkdir -p $(VIEW_BUILD)/logs
 	$(VIEW_OPENROAD) flow/views.tcl 2>&1 | tee $(VIEW_BUILD)/logs/views.log
 
-$(VIEW_PREFIX)_%.lib $(VIEW_PREFIX)_%.spef $(VIEW_PREFIX)_%.txt: $(VIEW_BUILD)/6_final.odb $(VIEW_CONSTRAINTS)/acq_func.sdc flow/views_corner.tcl $(VIEW_FILES)
+$(VIEW_PREFIX)_%.lib $(VIEW_PREFIX)_%.spef $(VIEW_PREFIX)_%.txt: $(VIEW_BUILD)/6_final.odb $(VIEW_SDC)_func.sdc flow/views_corner.tcl $(VIEW_FILES)
 	mkdir -p $(VIEW_BUILD)/logs
-	CORNER=$* SDC_FILE=$(VIEW_CONSTRAINTS)/acq_func.sdc $(VIEW_OPENROAD) flow/views_corner.tcl 2>&1 | tee $(VIEW_BUILD)/logs/views_$*.log
+	CORNER=$* SDC_FILE=$(VIEW_SDC)_func.sdc $(VIEW_OPENROAD) flow/views_corner.tcl 2>&1 | tee $(VIEW_BUILD)/logs/views_$*.log
 
-$(VIEW_PREFIX)_%.sdc: $(VIEW_CONSTRAINTS)/acq_%.sdc $(VIEW_PREFIX)_$(SLOW_CORNER).spef flow/views_mode.tcl
+$(VIEW_PREFIX)_%.sdc: $(VIEW_SDC)_%.sdc $(VIEW_PREFIX)_$(SLOW_CORNER).spef flow/views_mode.tcl
 	mkdir -p $(VIEW_BUILD)/logs
 	CORNER=$(SLOW_CORNER) MODE=$* SDC_FILE=$< $(VIEW_OPENROAD) flow/views_mode.tcl 2>&1 | tee $(VIEW_BUILD)/logs/views_$*.log
 
@@ -197,6 +244,14 @@ check-handoff: $(HANDOFF_FILES)
 	HANDOFF_DIR=$(HANDOFF) VIEW_NAME=$(VIEW_NAME) BUILD_DIR=$(VIEW_BUILD) SIGNOFF_REPORT=$(VIEW_REPORT) \
 	  CORNERS="$(SIGNOFF_CORNERS)" MODES="$(SIGNOFF_MODES)" FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_init -threads $(THREADS) scripts/check_handoff.tcl 2>&1 | tee $(VIEW_BUILD)/logs/check_handoff.log
+
+ECO_VIEWS := VIEW_BUILD=$(ECO_BUILD) VIEW_SDC=constraints/acq_eco VIEW_REPORT=build/signoff/acq-eco/report.json VIEW_NAME=acq-eco
+
+views-handoff-eco:
+	$(MAKE) views-handoff $(ECO_VIEWS)
+
+check-handoff-eco:
+	$(MAKE) check-handoff $(ECO_VIEWS)
 
 # congestion map of the global route, from the router's own tile figures
 # The router keeps them only in a GUI session, so the route runs again in
@@ -215,4 +270,4 @@ picture: $(PICTURE_DEF)
 	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_DEF) runs/layout.png
 
 clean:
-	rm -rf $(BUILD) build/early
+	rm -rf $(BUILD) $(ECO_BUILD) build/early

@@ -2,6 +2,21 @@ set build_dir build/acq
 if {[info exists ::env(BUILD_DIR)]} {
   set build_dir $::env(BUILD_DIR)
 }
+
+# The placed base revision is checked by default. ODB names another layout
+# of the same floorplan, and REVISION=eco expects the ECO's pin sides.
+set layout_file $build_dir/4_place.odb
+if {[info exists ::env(ODB)]} {
+  set layout_file $::env(ODB)
+}
+set revision base
+if {[info exists ::env(REVISION)]} {
+  set revision $::env(REVISION)
+}
+if {$revision ni {base eco}} {
+  error "REVISION is $revision, not base or eco"
+}
+puts "NOTE  layout $layout_file, $revision revision"
 set failed 0
 set passed 0
 
@@ -102,7 +117,7 @@ lassign [utilization [read_block $build_dir/4_1_taps.odb]] percent cell_area pla
 check "utilization at the floorplan" [expr {abs($percent - 46.0) <= 1.0}] \
   [format "%.2f%%, %.0f um2 of cells, taps in, over %.0f um2, for 46 +- 1" $percent $cell_area $placeable]
 
-set block [read_block $build_dir/4_place.odb]
+set block [read_block $layout_file]
 set tech [[$block getDataBase] getTech]
 lassign [utilization $block] percent cell_area placeable
 puts [format "NOTE  utilization after placement: %.2f%%, %.0f um2 of cells" $percent $cell_area]
@@ -328,8 +343,10 @@ check "nets through the neck" [expr {$neck_nets ne "" && $neck_nets < 120}] \
 # pins
 # The sample bus, clock and reset enter the strip above the keep-out, the
 # report leaves through the gap between grid1 and grid2, and the APB and
-# scan pins stand on the corner's east edge.
+# scan pins stand on the corner's east edge. In the ECO revision the sample
+# bus enters from the south edge between the keep-out and the spectrum SRAM.
 set sample_top [lindex [sram_box capture] 1]
+set spectrum_left [lindex [sram_box spectrum] 0]
 set report_left [lindex [sram_box grid1] 2]
 set report_right [lindex [sram_box grid2] 0]
 set corner_bottom [lindex [sram_box grid3] 3]
@@ -357,7 +374,9 @@ foreach bterm [$block getBTerms] {
   } else {
     set edge inside
   }
-  if {[regexp {^(core_clk|core_rst_n|sample_)} $name]} {
+  if {$revision eq "eco" && [regexp {^sample_} $name]} {
+    set ok [expr {$edge eq "south" && $x1 >= 250 && $x2 <= $spectrum_left}]
+  } elseif {[regexp {^(core_clk|core_rst_n|sample_)} $name]} {
     set ok [expr {$edge eq "west" && $y1 >= 250 && $y2 <= $sample_top}]
   } elseif {[regexp {^(report_|irq)} $name]} {
     set ok [expr {$edge eq "north" && $x1 >= $report_left && $x2 <= $report_right}]

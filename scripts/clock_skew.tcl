@@ -1,7 +1,8 @@
 # Core-domain clock skew of the routed block at one corner and one mode:
 #   CORNER=ss_100C_1v60 MODE=func openroad -exit -no_init scripts/clock_skew.tcl
-# ODB names the database (build/acq/6_final.odb), SPEF a parasitics file to
-# read instead of extracting, and SKEW_LIMIT the limit in ns (0.6).
+# ODB names the database (build/acq/6_final.odb), SDC the constraints
+# (constraints/acq_MODE.sdc), SPEF a parasitics file to read instead of
+# extracting, and SKEW_LIMIT the limit in ns (0.6).
 # PARASITICS=placement estimates the wires of an unrouted database instead.
 # One corner is loaded per session, because with several loaded the latency
 # of one can be timed against the parasitics or clocks of another.
@@ -31,7 +32,7 @@ set platform_dir [setting FLOW_HOME ""]/platforms/sky130hd
 
 set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 set sram_libs [glob -nocomplain $view_dir/sky130_sram_*.lib]
-set sdc_file constraints/acq_$mode.sdc
+set sdc_file [setting SDC constraints/acq_$mode.sdc]
 foreach file [list $cell_lib $odb_file $sdc_file] {
   if {![file readable $file]} {
     fail "$file is missing"

@@ -1,23 +1,11 @@
-include = ["signoff/acq.limits.toml", "signoff/acq.power.toml"]
+include = ["signoff/acq.limits.toml", "signoff/acq.power.toml", "signoff/acq-$variant.toml"]
 design = "design.json"
 patience = 4
 
-# the build folder of the flow, another for a trial (-D build=...)
+# the revision (-D variant=eco) and the base revision's build folder
 [vars]
+variant = "base"
 build = "build/acq"
-
-[files]
-synth = "$build/1_synth.v"
-odb = "$build/6_final.odb"
-gds = "$build/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/acq_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/acq_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

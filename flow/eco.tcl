@@ -1,0 +1,70 @@
+source flow/common.tcl
+
+set base_dir $::env(BASE_DIR)
+set sdc_file constraints/acq_eco_func.sdc
+load_design $base_dir/6_final.odb
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# the base revision's fill goes, and the finish stage places it again
+remove_fillers
+
+global_route -start_incremental
+
+# sample pins on the south edge
+# The bus enters between the keep-out and the spectrum SRAM, where the base
+# revision keeps a strip free of cells. The input buffers and registers stay
+# in the strip above the keep-out, so only the 25 port nets change.
+set keepout_right 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMin] == 0 && [$box yMin] == 0} {
+    set keepout_right [expr {max($keepout_right, [$box xMax])}]
+  }
+}
+set spectrum_left 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {^u_spectrum[./]u_macro$} [$inst getName]]} {
+    set spectrum_left [[$inst getBBox] xMin]
+  }
+}
+if {$keepout_right == 0 || $spectrum_left <= $keepout_right} {
+  error "no strip between the keep-out and the spectrum SRAM"
+}
+
+set pins [list sample_valid]
+for {set bit 0} {$bit < 24} {incr bit} {
+  lappend pins "sample_data\[$bit\]"
+}
+set from [expr {double($keepout_right) / $dbu + 5.0}]
+set to [expr {double($spectrum_left) / $dbu - 5.0}]
+set pitch [expr {($to - $from) / [llength $pins]}]
+set position [expr {$from + $pitch / 2}]
+
+# Disconnecting a pin and connecting it again marks its net for the
+# incremental global route, which does not see a pin move by itself.
+set port_nets {}
+foreach name $pins {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  $bterm disconnect
+  place_pin -pin_name $name -layer met2 -location [list $position 0] -pin_size {0.14 1.0} -force_to_die_boundary
+  $bterm connect $net
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend port_nets [$net getName]
+  set position [expr {$position + $pitch}]
+}
+puts "eco: [llength $pins] sample pins moved to the south edge between [format %.2f $from] and [format %.2f $to] um"
+
+global_route -end_incremental -allow_congestion
+
+# detailed route, with the same bound as the base revision's
+detailed_route -output_drc $report_dir/6_2_route_drc.rpt -verbose 1 -drc_report_iter_step 5 \
+  -droute_end_iter 3
+write_db $build_dir/6_2_route.odb
+
+check_antennas -report_file $report_dir/6_2_route_antennas.rpt
