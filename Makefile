@@ -13,7 +13,7 @@ LOGS := $(BUILD)/logs
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/acq_func.sdc constraints/acq_shift.sdc
 
-.PHONY: all flow views synth floorplan pdn place cts groute route finish eco check-floorplan check-floorplan-eco eco-count early ci ci-function ci-flow picture congestion-map signoff signoff-scripts signoff-scripts-eco views-handoff views-handoff-eco check-handoff check-handoff-eco clean FORCE
+.PHONY: all flow views synth floorplan pdn place cts groute route finish eco check-floorplan check-floorplan-eco eco-count early ci ci-function ci-flow picture congestion-map signoff signoff-base signoff-eco signoff-scripts signoff-scripts-eco views-handoff views-handoff-eco check-handoff check-handoff-eco clean FORCE
 all: flow
 flow: finish
 
@@ -163,10 +163,19 @@ ci-flow:
 SIGNOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 SIGNOFF_MODES := func shift
 
-signoff: $(FINAL) $(ECO_FINAL) check-floorplan
+# Both revisions are judged side by side, each by the command and by the
+# project's own checks, and the target fails if either fails.
+signoff:
+	$(MAKE) -k -j2 signoff-base signoff-eco
+
+signoff-base: $(FINAL) check-floorplan
 	status=0; \
 	signoff run signoff/acq.toml --record -j $(THREADS) || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
+	exit $$status
+
+signoff-eco: $(ECO_FINAL)
+	status=0; \
 	signoff run signoff/acq.toml -D variant=eco --record -j $(THREADS) || status=1; \
 	$(MAKE) signoff-scripts-eco || status=1; \
 	exit $$status
