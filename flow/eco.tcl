@@ -60,6 +60,45 @@ foreach name $pins {
 }
 puts "eco: [llength $pins] sample pins moved to the south edge between [format %.2f $from] and [format %.2f $to] um"
 
+# antenna diodes
+# Each port net now runs up the strip on met2 for about 300 um to its first
+# gate, over that gate's antenna ratio (1,567 against 400 in run eco-1), so
+# a diode is placed beside each load of the port nets.
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set diodes [dict create]
+foreach name $port_nets {
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set diode [odb::dbInst_create $block $diode_master eco_diode_[dict size $diodes]]
+    $diode setLocation {*}[$load getLocation]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $net
+    if {[$load getGroup] ne "NULL"} {
+      [$load getGroup] addInst $diode
+    }
+    dict set diodes $diode 1
+  }
+}
+
+# Every other cell is locked while the diodes are legalized, so that only
+# they move.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $diodes $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: [dict size $diodes] antenna diodes placed"
+
 global_route -end_incremental -allow_congestion
 
 # detailed route

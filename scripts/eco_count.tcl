@@ -3,7 +3,9 @@
 #   BASE=build/acq/6_final.odb ECO=build/acq-eco/6_final.odb openroad -exit -no_init scripts/eco_count.tcl
 # LIMIT is the bound on added and moved instances, in percent of the base
 # revision's instances (2). Fill is left out, since each revision places its
-# own after routing.
+# own after routing. Taps and antenna diodes count as instances, and are
+# also shown apart from the logic cells, which the sign-off command's frozen
+# figures count alone.
 
 proc fail {message} {
   puts "eco count: FAIL: $message"
@@ -29,15 +31,17 @@ proc read_block {file} {
   return [[$db getChip] getBlock]
 }
 
-# name -> master, location and orientation
+# name -> master, location, orientation and class
 proc instances {block} {
   set table [dict create]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] eq "CORE_SPACER" || [string match sky130_fd_sc_hd__fill_* [$master getName]]} {
+    set type [$master getType]
+    if {$type eq "CORE_SPACER" || [string match sky130_fd_sc_hd__fill_* [$master getName]]} {
       continue
     }
-    dict set table [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient]]
+    set class [expr {$type in {CORE_WELLTAP CORE_ANTENNACELL} ? "physical" : "logic"}]
+    dict set table [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient] $class]
   }
   return $table
 }
@@ -76,12 +80,18 @@ dict for {name was} $base {
   }
 }
 
+proc logic_only {table names} {
+  return [llength [lmap name $names {expr {[lindex [dict get $table $name] 3] eq "logic" ? $name : [continue]}}]]
+}
+
 set changed [expr {[llength $added] + [llength $moved]}]
 set percent [expr {100.0 * $changed / $total}]
 puts "eco count: $eco_file against $base_file"
-puts [format "  base         %d instances, fill left out" $total]
-foreach {label names} [list added $added removed $removed resized $resized moved $moved] {
-  puts [format "  %-12s %d  %s" $label [llength $names] [lrange [lsort $names] 0 4]]
+puts [format "  base         %d instances, fill left out, of which %d logic cells and macros" $total \
+  [logic_only $base [dict keys $base]]]
+foreach {label names table} [list added $added $eco removed $removed $base resized $resized $eco moved $moved $eco] {
+  puts [format "  %-12s %d, %d of them logic cells  %s" $label [llength $names] [logic_only $table $names] \
+    [lrange [lsort $names] 0 4]]
 }
 puts [format "  added+moved  %d, %.3f%% of %d, limit %s%%" $changed $percent $total $limit]
 if {$percent > $limit} {
