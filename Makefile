@@ -13,7 +13,7 @@ LOGS := $(BUILD)/logs
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/acq_func.sdc constraints/acq_shift.sdc
 
-.PHONY: all flow views synth floorplan pdn place cts groute route finish eco check-floorplan check-floorplan-eco eco-count early ci ci-function ci-flow picture congestion-map signoff signoff-base signoff-eco signoff-scripts signoff-scripts-eco views-handoff views-handoff-eco check-handoff check-handoff-eco clean FORCE
+.PHONY: all flow views synth floorplan pdn place cts groute route finish eco check-floorplan check-floorplan-eco eco-count port-slack early ci ci-function ci-flow picture congestion-map signoff signoff-base signoff-eco signoff-scripts signoff-scripts-eco views-handoff views-handoff-eco check-handoff check-handoff-eco clean FORCE
 all: flow
 flow: finish
 
@@ -208,6 +208,18 @@ signoff-scripts-eco: $(ECO_FINAL)
 
 check-floorplan-eco: $(ECO_FINAL) $(BUILD)/4_1_taps.odb
 	ODB=$(ECO_BUILD)/6_final.odb REVISION=eco $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(ECO_BUILD)/logs/check_floorplan.log
+
+# slack of the port paths that the ECO changes, from the sign-off runs'
+# parasitics: the base revision with its own budgets and with the ECO's,
+# then the ECO revision
+port-slack:
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  for run in "$(BUILD) acq_func acq" "$(BUILD) acq_eco_func acq" "$(ECO_BUILD) acq_eco_func acq-eco"; do \
+	    set -- $$run; \
+	    CORNER=$$corner ODB=$$1/6_final.odb SDC=constraints/$$2.sdc SPEF=build/signoff/$$3/parasitics/$$corner.spef \
+	      openroad -exit -no_init scripts/port_slack.tcl 2>&1 | grep -E '^port slack|^  (sample|report)'; \
+	  done; \
+	done
 
 eco-count: $(FINAL) $(ECO_FINAL)
 	BASE=$(BUILD)/6_final.odb ECO=$(ECO_BUILD)/6_final.odb openroad -exit -no_init scripts/eco_count.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_count.log

@@ -183,8 +183,10 @@ foreach net [$block getNets] {
       }
     }
   }
+  # A routed wire's bounding box comes back as an optional that Tcl cannot
+  # read, so every shape of every routed net is visited.
   set wire [$net getWire]
-  if {$wire eq "NULL" || ![overlaps [box_um $block [$wire getBBox]] $keepout]} {
+  if {$wire eq "NULL"} {
     continue
   }
   set paths [odb::dbWirePathItr]
@@ -302,9 +304,11 @@ foreach name {sample_strip apb_corner} {
   set members 0
   set strangers {}
   set outside 0
+  # Taps, fill and antenna diodes carry no logic. A diode stands beside the
+  # gate that it protects, so on a routed layout some stand in a fence.
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isCore] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match *tap* [$master getName]]} {
+    if {![$master isCore] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL} || [string match *tap* [$master getName]]} {
       continue
     }
     set inside [overlaps [box_um $block [$inst getBBox]] $fence]
