@@ -404,6 +404,34 @@ and met2, by 173,718 against 71,059 on the same tree
 (``runs/ring-2.rst``). The interior is full almost everywhere, so the
 derating is not what limits the route there.
 
+Antennas and detailed route
+---------------------------
+
+Antenna repair follows the global route, with diodes at the gates and
+jumpers to higher layers. Its legalization reaches 230 um sideways and
+272 um up or down, and a diode for a pin along an SRAM's far edge can
+start farther than that from any row.
+The stage then legalizes such diodes with the flow's own reach and removes
+each one that lands more than 20 um from its pin, since it protects
+nothing there.
+
+The detailed router stops after its first iteration. On the ring the
+global route overflows, and the first iteration leaves about 420,000
+violations (run ``route-5``), so further iterations would take hours each
+without converging.
+
+ECO revision
+------------
+
+The ECO moves the 25 sample pins to the south edge, onto met2 tracks
+between x = 255 and 285 um. These are 5 um in from the keep-out's east
+edge and from the spectrum SRAM's west edge, and spread evenly, in the
+order ``sample_valid``, ``sample_data[0]`` to ``sample_data[23]``. The
+input buffers and the sample registers stay in the sample strip, so each
+port net runs about 300 um up the strip east of the keep-out. A diode
+beside each load of those nets keeps them within the antenna ratio, and
+no other cell is added, moved or resized.
+
 First floorplan
 ---------------
 

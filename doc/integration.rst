@@ -16,9 +16,12 @@ Hand-off views
 --------------
 
 The Makefile builds the views of both revisions into ``build/acq/handoff/``
-from the routed database of each revision. Its hand-off targets are listed
-in the README, which also states whether each database is signed off. No
-view is kept in the repository.
+from the routed database of each revision (``make views-handoff`` and
+``make views-handoff-eco``). No view is kept in the repository. Release 1.0
+is not signed off: the views of both revisions come from layouts whose
+route did not converge (runs ``route-5`` and ``eco-3``), so they carry its
+shorts, slack and skew misses, and they serve for floorplanning and for
+trial timing at the top, not for tape-out.
 
 ==================  ==============================  =============================================
 View                File                            Contents
@@ -60,11 +63,10 @@ and do not pass through an SRAM.
 Outline and keep-out
 --------------------
 
-The outline is a 3:2 rectangle whose size follows from the first synthesis
-at 46% utilization, and the core is the outline less 10 um on every side.
-The core is at least 2,446 um wide, because the middle row of SRAMs needs
-that width. The size of the outline is recorded in the run table in
-``runs/``, and its derivation in :doc:`floorplan`.
+The outline is a 3:2 rectangle of 2,525.52 by 1,683.68 um (4,252,168 um2,
+619 rows) in both revisions, sized for 46% utilization of the area left
+between the SRAMs, and the core is the outline less 10 um on every side.
+Its derivation is in :doc:`floorplan`.
 
 A square of 250 by 250 um at the south-west corner of the outline is kept
 out for the RF synthesizer's PLL. The block places no cell in it and routes
@@ -97,7 +99,9 @@ east                       ``apb_pclk``, ``apb_presetn``, ``apb_psel``,      as 
 
 The south edge east of the keep-out carries no pin in the base revision.
 The base floorplan leaves a routing path from there to the sample input
-registers, and the ECO revision places the 25 sample pins on that edge.
+registers, and the ECO revision places the 25 sample pins on that edge,
+on met2 between x = 255 and 285 um, in the order ``sample_valid``,
+``sample_data[0]`` to ``sample_data[23]`` from west to east.
 Apart from these pins and the budgets below, the ECO changes nothing at
 the ports. RTL, scan chains and every clock
 tree cell are those of the base revision, at most 2% of the instances are

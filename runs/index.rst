@@ -120,6 +120,16 @@ groute-42   global route  n/r         n/r       n/r         146,509   --      n/
 place-37    placement     -3.688      -276.37   +0.160      not run   --      587,437       ring-2
 cts-28      clock tree    -0.359      -1.73     +0.039      not run   --      n/r           ring-2
 groute-43   global route  n/r         n/r       n/r         263,990   --      n/r           ring-2
+groute-44   global route  n/r         n/r       n/r         71,059    --      n/r           route-5
+groute-45   global route  n/r         n/r       n/r         71,059    --      n/r           route-5
+route-4     detailed      n/r         n/r       n/r         71,059    (j)     n/r           route-5
+place-38    placement     -2.357      -465.30   +0.160      not run   --      574,216       route-5
+cts-29      clock tree    -0.033      -0.03     +0.044      not run   --      n/r           route-5
+groute-46   global route  -10.519 (k) -936.32   -1.635      71,059    --      n/r           route-5
+route-5     sign-off      -14.113     -1,616    -0.423      71,059    73,872  584,921       route-5
+eco-1       ECO           n/r         n/r       n/r         --        (l)     n/r           eco-1
+eco-2       ECO           n/r         n/r       n/r         --        (l)     n/r           eco-1
+eco-3       sign-off      -14.113     -1,616    -0.423      --        73,872  584,984       eco-1
 ==========  ============  ==========  ========  ==========  ========  ======  ============  ===================
 
 (a) after ``repair_design`` on the synthesized netlist, with zero wire length.
@@ -138,6 +148,11 @@ groute-43   global route  n/r         n/r       n/r         263,990   --      n/
 (h) the router's second engine (``-use_cugr``): 68,670 nets over capacity
     in its own count.
 (i) stopped in the first iteration at 150,529 violations.
+(j) 422,706 violations by the router's count after its first iteration,
+    where it now stops.
+(k) global-route parasitics; the recovery path from the core reset
+    synchronizer detours round full tiles.
+(l) 377,467 (``eco-1``) and 377,457 (``eco-2``) by the router's count.
 
 ``place-1`` is the first placement of the full netlist (RTL of 24 December
 before the interrupt fix), followed by a global-route estimate.
@@ -173,3 +188,11 @@ to ``groute-27`` cut the rows 10 um from the SRAMs, with scripts that were
 not adopted.
 The other runs of the ring are trials at four to seven threads
 (``runs/ring-1.rst``).
+
+``place-38`` to ``route-5`` and ``eco-3`` are ``make signoff`` in a clean
+checkout (``runs/route-5.rst``, ``runs/eco-1.rst``); their slack, hold
+(at ff_n40C_1v95) and DRC count are the sign-off command's, on extracted
+parasitics, and TNS is the sum of the setup misses at ss. ``groute-44``,
+``groute-45`` and ``route-4`` are trials of the antenna repair and the
+detailed route on ``cts-24``'s database at six to eight threads, and
+``eco-1`` and ``eco-2`` ECO trials on ``route-4``.
