@@ -31,18 +31,33 @@ foreach bterm [$block getBTerms] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "met5"} {
         continue
       }
-      set covered 0
+      # A turned SRAM's met5 pieces can lie partly on a strap of their own
+      # net. Only the part off the pin is obstructed, since an obstruction
+      # over a supply pin would keep the top from reaching it.
+      set pieces [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
       foreach pin_box $pin_boxes {
         lassign $pin_box x0 y0 x1 y1
-        if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
-          set covered 1
-          break
+        set remaining {}
+        foreach piece $pieces {
+          lassign $piece px0 py0 px1 py1
+          if {$px0 >= $x0 && $px1 <= $x1 && $py0 < $y1 && $py1 > $y0} {
+            if {$py0 < $y0} {
+              lappend remaining [list $px0 $py0 $px1 $y0]
+            }
+            if {$py1 > $y1} {
+              lappend remaining [list $px0 $y1 $px1 $py1]
+            }
+          } else {
+            lappend remaining $piece
+          }
         }
+        set pieces $remaining
       }
-      if {!$covered} {
+      foreach piece $pieces {
+        lassign $piece px0 py0 px1 py1
         lappend met5_obstructions [format "     RECT  %.3f %.3f %.3f %.3f ;" \
-          [expr {double([$box xMin] - [$die xMin]) / $dbu}] [expr {double([$box yMin] - [$die yMin]) / $dbu}] \
-          [expr {double([$box xMax] - [$die xMin]) / $dbu}] [expr {double([$box yMax] - [$die yMin]) / $dbu}]]
+          [expr {double($px0 - [$die xMin]) / $dbu}] [expr {double($py0 - [$die yMin]) / $dbu}] \
+          [expr {double($px1 - [$die xMin]) / $dbu}] [expr {double($py1 - [$die yMin]) / $dbu}]]
       }
     }
   }
