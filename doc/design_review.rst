@@ -200,9 +200,14 @@ Row DR-8 was covered by sign-off timing on the routed database of run
 ``route-2``, whose constrained check, which finds every endpoint without
 a budget, passed. Rows DR-10 and DR-13 concern the first floorplan. Its route
 (``route-2``) left no open net, so DR-10 held there, and DR-13's crossings
-were counted at its placement. The second floorplan has not been routed in
-detail yet, so DR-10 and rows R3-1 to R3-4 stay open for it until the run
-table in ``runs/`` records its route. On the second floorplan the rows stop
+were counted at its placement. On the second floorplan the route of run
+``route-5`` stops after one iteration of the detailed router with the
+global route's overflow unresolved. Its LVS check finds no open net, so
+DR-10 holds there. The neck of R3-1 stays below 120 nets at placement
+(108), but the global route overflows throughout the interior, so R3-1 and
+R3-3 (no overflow in the neck and the slot) are not met. R3-2 holds: the
+grid check and the IR check pass with the turned SRAMs' macro grids, and
+LVS finds no open supply. R3-4 holds by the floorplan check. On the second floorplan the rows stop
 10 um from the SRAMs, so a 40 um gap holds a strip of rows 20 um wide,
 which gets taps at the 14 um checkerboard. DR-12's rule against untapped
 rows is kept by removing strips narrower than 14 um, and the tap rule of

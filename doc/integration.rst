@@ -54,6 +54,11 @@ against the digests of the sign-off record. Each corner's model is written
 in a session of its own, since with several corners loaded the fast model
 takes the slow clock-to-output.
 
+Both revisions' views were built and checked once for release 1.0
+(``runs/release-1.rst``). The mean arrival of ``core_clk`` at the port
+registers is 5.088 ns at ss_100C_1v60, 2.819 ns at tt_025C_1v80 and
+1.831 ns at ff_n40C_1v95 in both revisions, and the models carry it.
+
 The ECO revision's views have the same names with ``acq-eco`` in place of
 ``acq``. The PDK has only a typical view of the SRAMs, which is used at
 every corner with a derate of 10%. Slack on paths through an SRAM is
