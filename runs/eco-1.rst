@@ -16,7 +16,7 @@ incrementally, and moves the 25 pins onto met2 tracks between x = 255 and
 free of cells. The input buffers and registers stay in the strip above the
 keep-out, so only the port nets change. Their wires are removed, and the
 router routes them again from the new pins. No RTL, test or scan change
-was needed, so eco/ holds no patch.
+was needed, so the ECO has no patch to apply.
 
 Runs
 ----
