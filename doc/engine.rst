@@ -292,9 +292,47 @@ A port whose owner targets another SRAM sees zeros on its address and write
 data (grids, capture and replica data) or the held registers of the last
 owner (banks, spectrum and replica addresses), so its inputs do not toggle
 while it is disabled. On the banks the unit that wrote last keeps the
-address and data pins until another unit writes. ``host_*``, ``track_*`` and
-``capture_*`` requests must come from flip-flops in their units, because
-they reach the SRAM pins through the multiplexer only.
+address and data pins until another unit writes, except that the FFT's write
+register also carries replica writes while the engine is idle (see below).
+``host_*``, ``track_*`` and ``capture_*`` requests must come from flip-flops
+in their units, because they reach the SRAM pins through the multiplexer
+only.
+
+Replica writes
+~~~~~~~~~~~~~~
+
+Host writes to replica A and replica B pass through the FFT's bank write
+register (``bank_p0_wdata`` in ``acq_fft``), so their data cross the middle
+SRAM row on the wires that carry butterfly results from the arithmetic to
+the banks' port 0. The register takes ``host_wdata`` only while ``busy`` is
+low, when no butterfly result is in flight, so the butterfly pipeline and
+the schedule are unchanged. Host reads of the replicas and every access to
+the capture and grid windows keep the direct path.
+
+=====  =====================================================================
+Cycle  Action
+=====  =====================================================================
+0      host write request on ``host_*`` (cycle 4 of an access in
+       :doc:`host`); ``host_wdata`` is loaded into both words of the write
+       register, and the address into ``replica_write_addr``
+1      replica write request from ``replica_a_write`` or ``replica_b_write``
+       and ``replica_write_addr``, with the data of word 0 (replica A) or
+       word 1 (replica B)
+2      the SRAM writes
+=====  =====================================================================
+
+The extra cycle is not seen at the APB port. ``access_done`` is still given
+in cycle 0, and the acknowledge toggle changes in cycle 1. The next access
+can reach ``acq_regs`` only after that toggle has passed the APB end's
+synchronizer, the APB end has ended the access (at least three more
+``apb_pclk`` edges with an APB3 master, since a new setup phase follows the
+edge at which ``apb_pready`` is seen), and the new request has passed the
+core end's synchronizer. A read of the same word or a ``START`` is therefore
+executed at least 14 cycles of ``core_clk`` after the replica has written,
+at any phase of the two clocks. A replica write that meets a pass is refused
+in its execute cycle and loads nothing. A ``core_rst_n`` that falls in
+cycle 1 can drop the write, and the access then ends with ``apb_pslverr``,
+because the APB end cannot have seen the acknowledge yet.
 
 Decisions
 ---------

@@ -145,7 +145,9 @@ write
                     bit written 1; the read value is the engine's flags
 window access       one request on ``host_*`` in the cycle after the execute
                     cycle; a read takes ``rdata`` of the addressed wrapper at
-                    the end of the fourth cycle after the request
+                    the end of the fourth cycle after the request; a replica
+                    write reaches its SRAM one cycle after the request (see
+                    :doc:`engine`)
 ==================  ===========================================================
 
 When several causes apply, the first of this list is recorded:

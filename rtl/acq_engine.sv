@@ -138,6 +138,10 @@ module acq_engine #(
   logic             host_capture;
   logic             host_replica_a;
   logic             host_replica_b;
+  logic             host_replica_write;
+  logic             replica_a_write;
+  logic             replica_b_write;
+  logic [8:0]       replica_write_addr;
   logic             nco_owns_capture;
   logic [3:0]       host_grid;
   logic [3:0]       track_grid;
@@ -204,6 +208,8 @@ module acq_engine #(
     .butterfly_index (index[7:0]),
     .copy_issue      (copy_issue),
     .copy_index      (index),
+    .host_load       (host_replica_write),
+    .host_wdata      (host_wdata),
     .bank_p0_en      (fft_bank_en),
     .bank_p0_we      (fft_bank_we),
     .bank_p0_addr    (fft_bank_addr),
@@ -280,18 +286,38 @@ module acq_engine #(
   assign spectrum_p0_wdata = copy_wdata;
 
   // replica ports 0: product reads while busy, host while idle
-  assign host_replica_a = !busy && host_sel == 3'd1;
-  assign host_replica_b = !busy && host_sel == 3'd2;
+  assign host_replica_a     = !busy && host_sel == 3'd1;
+  assign host_replica_b     = !busy && host_sel == 3'd2;
+  assign host_replica_write = (host_replica_a | host_replica_b) & host_en & host_we;
 
-  assign replica_a_p0_en    = product_replica_en | (host_replica_a & host_en);
-  assign replica_a_p0_we    = host_replica_a & host_en & host_we;
-  assign replica_a_p0_addr  = host_replica_a ? host_addr : product_replica_addr;
-  assign replica_a_p0_wdata = {32{host_replica_a}} & host_wdata;
+  // A host write reaches the replica one cycle after its request, because its
+  // data pass through the FFT's bank write register. Its strobe and address
+  // are delayed to match.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      replica_a_write <= 1'b0;
+      replica_b_write <= 1'b0;
+    end else begin
+      replica_a_write <= host_replica_a & host_en & host_we;
+      replica_b_write <= host_replica_b & host_en & host_we;
+    end
+  end
 
-  assign replica_b_p0_en    = product_replica_en | (host_replica_b & host_en);
-  assign replica_b_p0_we    = host_replica_b & host_en & host_we;
-  assign replica_b_p0_addr  = host_replica_b ? host_addr : product_replica_addr;
-  assign replica_b_p0_wdata = {32{host_replica_b}} & host_wdata;
+  always_ff @(posedge clk) begin
+    if (host_replica_write) begin
+      replica_write_addr <= host_addr;
+    end
+  end
+
+  assign replica_a_p0_en    = product_replica_en | (host_replica_a & host_en & !host_we) | replica_a_write;
+  assign replica_a_p0_we    = replica_a_write;
+  assign replica_a_p0_addr  = replica_a_write ? replica_write_addr : (host_replica_a ? host_addr : product_replica_addr);
+  assign replica_a_p0_wdata = {32{replica_a_write}} & fft_bank_wdata[0];
+
+  assign replica_b_p0_en    = product_replica_en | (host_replica_b & host_en & !host_we) | replica_b_write;
+  assign replica_b_p0_we    = replica_b_write;
+  assign replica_b_p0_addr  = replica_b_write ? replica_write_addr : (host_replica_b ? host_addr : product_replica_addr);
+  assign replica_b_p0_wdata = {32{replica_b_write}} & fft_bank_wdata[1];
 
   // grid ports 0: combiner while busy, tracker in its phase, host while idle;
   // a grid that is not selected sees zeros, so its inputs stay still
@@ -356,6 +382,9 @@ module acq_engine #(
 
   // one writer of the banks at a time
   assert property (@(posedge clk) $onehot0({|nco_bank_en, |fft_bank_en, product_bank_en}));
+
+  // a delayed replica write meets no product read and no other host request
+  assert property (@(posedge clk) !((replica_a_write || replica_b_write) && (busy || host_en)));
 `endif
 
 endmodule

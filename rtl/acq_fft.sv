@@ -13,6 +13,10 @@ module acq_fft #(
   input  logic             copy_issue,
   input  logic [8:0]       copy_index,
 
+  // firmware replica writes, idle only
+  input  logic             host_load,
+  input  logic [31:0]      host_wdata,
+
   // banks
   output logic [1:0]       bank_p0_en,
   output logic [1:0]       bank_p0_we,
@@ -57,6 +61,8 @@ module acq_fft #(
   logic [31:0]             lower_word;
   logic [7:0]              write_index;
   logic                    write_swap;
+  logic                    take_upper;
+  logic                    take_lower;
 
   // word of position a (upper = 0) or b (upper = 1) of a butterfly
   function automatic logic [7:0] bank_word(input logic [7:0] index, input logic [3:0] stage_number, input logic upper);
@@ -71,7 +77,7 @@ module acq_fft #(
   endfunction
 
   // clock gate
-  assign clock_enable = butterfly_issue | copy_issue | (|butterfly_valid) | (|bank_p0_en) | (|copy_valid) | spectrum_en;
+  assign clock_enable = butterfly_issue | copy_issue | host_load | (|butterfly_valid) | (|bank_p0_en) | (|copy_valid) | spectrum_en;
 
   acq_clock_gate u_clock_gate (
     .clk     (clk),
@@ -175,10 +181,16 @@ module acq_fft #(
     end
   end
 
+  // Firmware's replica writes also load the write register while no pass
+  // runs, so that their data cross the middle SRAM row on the butterfly's
+  // write wires. Replica A takes word 0 and replica B word 1.
+  assign take_upper = !host_load & !write_swap;
+  assign take_lower = !host_load & write_swap;
+
   always_ff @(posedge gclk) begin
-    if (butterfly_valid[4]) begin
-      bank_p0_wdata[0] <= write_swap ? lower_word : upper_word;
-      bank_p0_wdata[1] <= write_swap ? upper_word : lower_word;
+    if (host_load || butterfly_valid[4]) begin
+      bank_p0_wdata[0] <= ({32{take_upper}} & upper_word) | ({32{take_lower}} & lower_word) | ({32{host_load}} & host_wdata);
+      bank_p0_wdata[1] <= ({32{take_lower}} & upper_word) | ({32{take_upper}} & lower_word) | ({32{host_load}} & host_wdata);
     end
   end
 
@@ -213,5 +225,10 @@ module acq_fft #(
 
   // read data go straight to the spectrum; the select is zero outside the copy
   assign spectrum_wdata = ({32{copy_select[1]}} & bank_p0_rdata[1]) | ({32{copy_select[0]}} & bank_p0_rdata[0]);
+
+`ifndef SYNTHESIS
+  // firmware loads never meet a butterfly result
+  assert property (@(posedge clk) !(host_load && (|butterfly_valid)));
+`endif
 
 endmodule
