@@ -30,8 +30,10 @@ Module                            Function
 
 Every multiplier of the engine is a complex multiplier of two stages. The
 coefficient is split into a low half (unsigned) and a high half (signed). The
-first stage sums the half products of each output, and the second stage
-joins the halves. The split is exact integer arithmetic.
+first stage registers each of the eight half products on its own, and the
+second stage adds them, with the high products shifted up by the width of the
+low half. The combiner's squares are split in the same way into four
+products. The split is exact integer arithmetic.
 
 The NCO, the FFT datapath, the spectral multiplier and the combiner each run
 on their own ``acq_clock_gate``. A gate is enabled while its unit is issued

@@ -29,41 +29,43 @@ module acq_combiner #(
   input  logic [3:0]       grid_saturated_clear
 );
 
-  localparam int LOW      = WIDTH / 2;
-  localparam int HIGH     = WIDTH - LOW;
-  localparam int LOW_SUM  = WIDTH + LOW + 2;
-  localparam int HIGH_SUM = WIDTH + HIGH + 1;
-  localparam int ENERGY   = 2 * WIDTH + 1;
+  localparam int LOW          = WIDTH / 2;
+  localparam int HIGH         = WIDTH - LOW;
+  localparam int LOW_PRODUCT  = WIDTH + LOW;
+  localparam int HIGH_PRODUCT = WIDTH + HIGH;
+  localparam int ENERGY       = 2 * WIDTH + 1;
 
-  logic                       clock_enable;
-  logic                       gclk;
-  logic [8:0]                 lag_distance;
-  logic [9:5]                 valid;
-  logic [9:5][5:0]            lag_number;
-  logic                       lag_bank;
-  logic signed [WIDTH-1:0]    lag_re;
-  logic signed [WIDTH-1:0]    lag_im;
-  logic signed [LOW:0]        re_low;
-  logic signed [LOW:0]        im_low;
-  logic signed [HIGH-1:0]     re_high;
-  logic signed [HIGH-1:0]     im_high;
-  logic signed [LOW_SUM-1:0]  square_low;
-  logic signed [HIGH_SUM-1:0] square_high;
-  logic signed [ENERGY-1:0]   square_high_wide;
-  logic signed [ENERGY-1:0]   square_low_wide;
+  logic                           clock_enable;
+  logic                           gclk;
+  logic [8:0]                     lag_distance;
+  logic [9:5]                     valid;
+  logic [9:5][5:0]                lag_number;
+  logic                           lag_bank;
+  logic signed [WIDTH-1:0]        lag_re;
+  logic signed [WIDTH-1:0]        lag_im;
+  logic signed [LOW:0]            re_low;
+  logic signed [LOW:0]            im_low;
+  logic signed [HIGH-1:0]         re_high;
+  logic signed [HIGH-1:0]         im_high;
+  logic signed [LOW_PRODUCT-1:0]  re_times_re_low;
+  logic signed [LOW_PRODUCT-1:0]  im_times_im_low;
+  logic signed [HIGH_PRODUCT-1:0] re_times_re_high;
+  logic signed [HIGH_PRODUCT-1:0] im_times_im_high;
+  logic signed [ENERGY-1:0]       square_high_wide;
+  logic signed [ENERGY-1:0]       square_low_wide;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [ENERGY-1:0]   energy;
+  logic signed [ENERGY-1:0]       energy;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [2*WIDTH-1:0]         energy_shifted;
-  logic [15:0]                energy_clamped;
-  logic                       energy_clipped;
-  logic [15:0]                even_energy;
-  logic                       even_clipped;
-  logic [31:0]                old_word;
-  logic [16:0]                even_sum;
-  logic [16:0]                odd_sum;
-  logic                       saturate;
-  logic [3:0]                 saturate_set;
+  logic [2*WIDTH-1:0]             energy_shifted;
+  logic [15:0]                    energy_clamped;
+  logic                           energy_clipped;
+  logic [15:0]                    even_energy;
+  logic                           even_clipped;
+  logic [31:0]                    old_word;
+  logic [16:0]                    even_sum;
+  logic [16:0]                    odd_sum;
+  logic                           saturate;
+  logic [3:0]                     saturate_set;
 
   // clock gate
   assign clock_enable = lag_valid | (|valid) | grid_en;
@@ -109,12 +111,14 @@ module acq_combiner #(
   assign im_high = lag_im[WIDTH-1:LOW];
 
   always_ff @(posedge gclk) begin
-    square_low  <= lag_re * re_low + lag_im * im_low;
-    square_high <= lag_re * re_high + lag_im * im_high;
+    re_times_re_low  <= lag_re * re_low;
+    im_times_im_low  <= lag_im * im_low;
+    re_times_re_high <= lag_re * re_high;
+    im_times_im_high <= lag_im * im_high;
   end
 
-  assign square_high_wide = ENERGY'(square_high);
-  assign square_low_wide  = ENERGY'(square_low);
+  assign square_high_wide = ENERGY'(re_times_re_high) + ENERGY'(im_times_im_high);
+  assign square_low_wide  = ENERGY'(re_times_re_low) + ENERGY'(im_times_im_low);
 
   always_ff @(posedge gclk) begin
     energy <= (square_high_wide <<< LOW) + square_low_wide;

@@ -12,26 +12,30 @@ module acq_complex_multiplier #(
   output logic signed [DATA_WIDTH+COEFFICIENT_WIDTH:0]  product_im
 );
 
-  // the coefficient is split in two halves, each half product is summed in
-  // the first stage and the halves are joined in the second
-  localparam int LOW       = COEFFICIENT_WIDTH / 2;
-  localparam int HIGH      = COEFFICIENT_WIDTH - LOW;
-  localparam int LOW_SUM   = DATA_WIDTH + LOW + 2;
-  localparam int HIGH_SUM  = DATA_WIDTH + HIGH + 1;
-  localparam int PRODUCT   = DATA_WIDTH + COEFFICIENT_WIDTH + 1;
+  // the coefficient is split in two halves, and each half product is registered
+  // on its own so that the sums fall in the second stage with the join
+  localparam int LOW          = COEFFICIENT_WIDTH / 2;
+  localparam int HIGH         = COEFFICIENT_WIDTH - LOW;
+  localparam int LOW_PRODUCT  = DATA_WIDTH + LOW;
+  localparam int HIGH_PRODUCT = DATA_WIDTH + HIGH;
+  localparam int PRODUCT      = DATA_WIDTH + COEFFICIENT_WIDTH + 1;
 
-  logic signed [LOW:0]          re_low;
-  logic signed [LOW:0]          im_low;
-  logic signed [HIGH-1:0]       re_high;
-  logic signed [HIGH-1:0]       im_high;
-  logic signed [LOW_SUM-1:0]    real_low_sum;
-  logic signed [LOW_SUM-1:0]    imag_low_sum;
-  logic signed [HIGH_SUM-1:0]   real_high_sum;
-  logic signed [HIGH_SUM-1:0]   imag_high_sum;
-  logic signed [PRODUCT-1:0]    real_high_wide;
-  logic signed [PRODUCT-1:0]    imag_high_wide;
-  logic signed [PRODUCT-1:0]    real_low_wide;
-  logic signed [PRODUCT-1:0]    imag_low_wide;
+  logic signed [LOW:0]              re_low;
+  logic signed [LOW:0]              im_low;
+  logic signed [HIGH-1:0]           re_high;
+  logic signed [HIGH-1:0]           im_high;
+  logic signed [LOW_PRODUCT-1:0]    re_times_re_low;
+  logic signed [LOW_PRODUCT-1:0]    im_times_im_low;
+  logic signed [LOW_PRODUCT-1:0]    im_times_re_low;
+  logic signed [LOW_PRODUCT-1:0]    re_times_im_low;
+  logic signed [HIGH_PRODUCT-1:0]   re_times_re_high;
+  logic signed [HIGH_PRODUCT-1:0]   im_times_im_high;
+  logic signed [HIGH_PRODUCT-1:0]   im_times_re_high;
+  logic signed [HIGH_PRODUCT-1:0]   re_times_im_high;
+  logic signed [PRODUCT-1:0]        real_high_wide;
+  logic signed [PRODUCT-1:0]        imag_high_wide;
+  logic signed [PRODUCT-1:0]        real_low_wide;
+  logic signed [PRODUCT-1:0]        imag_low_wide;
 
   assign re_low  = $signed({1'b0, coefficient_re[LOW-1:0]});
   assign im_low  = $signed({1'b0, coefficient_im[LOW-1:0]});
@@ -39,29 +43,31 @@ module acq_complex_multiplier #(
   assign im_high = coefficient_im[COEFFICIENT_WIDTH-1:LOW];
 
   // stage 1: half products
+  always_ff @(posedge clk) begin
+    re_times_re_low  <= data_re * re_low;
+    im_times_im_low  <= data_im * im_low;
+    im_times_re_low  <= data_im * re_low;
+    re_times_im_low  <= data_re * im_low;
+    re_times_re_high <= data_re * re_high;
+    im_times_im_high <= data_im * im_high;
+    im_times_re_high <= data_im * re_high;
+    re_times_im_high <= data_re * im_high;
+  end
+
+  // stage 2: sums, then join the halves
   generate
     if (CONJUGATE) begin : g_conjugate
-      always_ff @(posedge clk) begin
-        real_low_sum  <= data_re * re_low + data_im * im_low;
-        imag_low_sum  <= data_im * re_low - data_re * im_low;
-        real_high_sum <= data_re * re_high + data_im * im_high;
-        imag_high_sum <= data_im * re_high - data_re * im_high;
-      end
+      assign real_high_wide = PRODUCT'(re_times_re_high) + PRODUCT'(im_times_im_high);
+      assign imag_high_wide = PRODUCT'(im_times_re_high) - PRODUCT'(re_times_im_high);
+      assign real_low_wide  = PRODUCT'(re_times_re_low) + PRODUCT'(im_times_im_low);
+      assign imag_low_wide  = PRODUCT'(im_times_re_low) - PRODUCT'(re_times_im_low);
     end else begin : g_direct
-      always_ff @(posedge clk) begin
-        real_low_sum  <= data_re * re_low - data_im * im_low;
-        imag_low_sum  <= data_im * re_low + data_re * im_low;
-        real_high_sum <= data_re * re_high - data_im * im_high;
-        imag_high_sum <= data_im * re_high + data_re * im_high;
-      end
+      assign real_high_wide = PRODUCT'(re_times_re_high) - PRODUCT'(im_times_im_high);
+      assign imag_high_wide = PRODUCT'(im_times_re_high) + PRODUCT'(re_times_im_high);
+      assign real_low_wide  = PRODUCT'(re_times_re_low) - PRODUCT'(im_times_im_low);
+      assign imag_low_wide  = PRODUCT'(im_times_re_low) + PRODUCT'(re_times_im_low);
     end
   endgenerate
-
-  // stage 2: join the halves
-  assign real_high_wide = PRODUCT'(real_high_sum);
-  assign imag_high_wide = PRODUCT'(imag_high_sum);
-  assign real_low_wide  = PRODUCT'(real_low_sum);
-  assign imag_low_wide  = PRODUCT'(imag_low_sum);
 
   always_ff @(posedge clk) begin
     product_re <= (real_high_wide <<< LOW) + real_low_wide;
