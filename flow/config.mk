@@ -19,11 +19,11 @@ export SLOW_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONA
 export FAST_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
 # synthesis
-# ABC's area script maps for delay. The platform's full-adder cells are left
-# out, since their chains miss the core period in the multipliers, and so is
-# the quick ABC pass of yosys's own script, which leaves less slack.
+# ABC's area script maps for delay, and the platform's full and half adders
+# take the partial products, which leaves about half the cells and nets of
+# a mapping without them (runs/synthesis-width.rst). Yosys's own quick ABC
+# pass is left out, since it breaks up the adder structure first.
 export ABC_AREA = 1
-export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # The SDC gives its period through a variable, which the flow doesn't parse.
