@@ -63,7 +63,7 @@ pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
 
 $(BUILD)/2_floorplan.stamp: flow/floorplan.tcl signoff/acq.limits.toml $(STAGE_COMMON) FORCE
-	@$(STAMP) $(OPENROAD_SETTINGS) BANK_SHARE=$(BANK_SHARE)
+	@$(STAMP) $(OPENROAD_SETTINGS) MIDDLE_ROW=$(MIDDLE_ROW)
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/2_floorplan.stamp
 	mkdir -p $(LOGS)
@@ -76,7 +76,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb $(BUILD)/3_pdn.stamp
 	mkdir -p $(LOGS)
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/3_pdn.log
 
-$(BUILD)/4_place.stamp: flow/place.tcl flow/clock_gates.tcl flow/scan.tcl $(STAGE_COMMON) FORCE
+$(BUILD)/4_place.stamp: flow/place.tcl flow/clock_gates.tcl flow/scan.tcl flow/derating.tcl flow/wire_budget.tcl $(STAGE_COMMON) FORCE
 	@$(STAMP) $(OPENROAD_SETTINGS)
 
 $(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb $(BUILD)/4_place.stamp
@@ -95,7 +95,7 @@ $(BUILD)/5_cts.stamp: flow/cts.tcl $(STAGE_COMMON) FORCE
 $(BUILD)/5_cts.odb: $(BUILD)/4_place.odb $(BUILD)/5_cts.stamp
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
 
-$(BUILD)/6_1_groute.stamp: flow/groute.tcl flow/groute_setup.tcl $(STAGE_COMMON) FORCE
+$(BUILD)/6_1_groute.stamp: flow/groute.tcl flow/groute_setup.tcl flow/derating.tcl $(STAGE_COMMON) FORCE
 	@$(STAMP) $(OPENROAD_SETTINGS)
 
 $(BUILD)/6_1_groute.odb: $(BUILD)/5_cts.odb $(BUILD)/6_1_groute.stamp
@@ -279,7 +279,7 @@ check-handoff-eco:
 # one without a display. A GUI session exits with 0 even after an error,
 # so the old tables go first and the map fails without new ones.
 MAP ?= $(BUILD)/reports/6_1_groute_congestion.png
-congestion-map: $(BUILD)/5_cts.odb flow/groute_setup.tcl scripts/route_heatmap.tcl scripts/congestion_map.py
+congestion-map: $(BUILD)/5_cts.odb flow/groute_setup.tcl flow/derating.tcl scripts/route_heatmap.tcl scripts/congestion_map.py
 	rm -f $(BUILD)/reports/6_1_groute_heatmap*.csv
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD) THREADS=$(THREADS) openroad -gui -no_init -threads $(THREADS) \
 	  scripts/route_heatmap.tcl 2>&1 | tee $(LOGS)/route_heatmap.log

@@ -102,12 +102,7 @@ puts "eco: [dict size $diodes] antenna diodes placed"
 global_route -end_incremental -allow_congestion
 
 # detailed route
-# On a routed database the router's first iteration routes only what has
-# no wires, here the port nets. Later iterations would work on every
-# violation that the base revision's route left, so the route stops with
-# the first, as the base revision's does.
-detailed_route -output_drc $report_dir/6_2_route_drc.rpt -verbose 1 -drc_report_iter_step 5 \
-  -droute_end_iter 0
+detailed_route -output_drc $report_dir/6_2_route_drc.rpt -verbose 1 -drc_report_iter_step 5
 write_db $build_dir/6_2_route.odb
 
 check_antennas -report_file $report_dir/6_2_route_antennas.rpt

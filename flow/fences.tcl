@@ -135,7 +135,7 @@ proc close_fence {group ports} {
 
 proc close_fences {} {
   set block [ord::get_db_block]
-  foreach name {sample_strip apb_corner} ports {{^sample_} {^(apb_|scan_(in|out)\[7\])}} {
+  foreach name {sample_strip} ports {{^sample_}} {
     set group [$block findGroup $name]
     if {$group eq "NULL"} {
       error "no fence $name"

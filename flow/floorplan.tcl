@@ -135,63 +135,83 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_left [expr {$site_width * ceil($margin / $site_width)}]
 set core_bottom [expr {$row_height * ceil($margin / $row_height)}]
-
-# The south row starts east of the keep-out and the sample bus's strip.
-# Capture stands at least 60 um above it, so that the slot between them
-# carries the sample nets and both SRAMs' end pins, and grid3 stands at the
-# bottom of its column, so that the neck between grid2 and grid3 is as high
-# as it can be.
 set south_left 290.0
-set slot 60.0
 set south_top [tile_line [expr {$core_bottom + $sram_height}] ceil]
-set capture_bottom [clear_bottom capture MYR90 [expr {$south_top + $slot}]]
-set grid3_bottom [clear_bottom grid3 MXR90 [expr {$south_top + $gap}]]
 
-# The banks' island is centred across the interior, with 80% of the free
-# height below it. Below it stand the spectral multiplier with the fused
-# first inverse stage and the FFT write side, above it the FFT read side and
-# the combiner. Of the shares tried (35, 50, 58 and 80%), 80% left the
-# least global-route overflow (run groute-29).
-set bank_gap 40.0
-set bank_share 0.80
-if {[info exists ::env(BANK_SHARE)]} {
-  set bank_share $::env(BANK_SHARE)
+# middle row
+# Two arrangements of the middle row are built: capture, both banks and
+# grid3 in one row with three passages (row), or capture and grid3 turned
+# at the west and east edges with the banks between them (turned).
+set middle_row row
+if {[info exists ::env(MIDDLE_ROW)]} {
+  set middle_row $::env(MIDDLE_ROW)
+}
+if {$middle_row ni {row turned}} {
+  error "MIDDLE_ROW is $middle_row, not row or turned"
+}
+
+# The north channel's share of the height left between the rows.
+set north_share 0.5
+
+proc snap {length} {
+  global site_width
+  return [expr {$site_width * floor($length / $site_width)}]
 }
 
 proc plan_srams {die_height} {
   global srams halo gap core_left core_bottom row_height margin south_left south_top
-  global capture_bottom grid3_bottom bank_gap bank_share sram_width sram_height site_width
+  global sram_width sram_height site_width middle_row north_share
   set die_width [expr {1.5 * $die_height}]
   set core_right [expr {$core_left + $site_width * floor(($die_width - $margin - $core_left) / $site_width)}]
   set core_top [expr {$core_bottom + $row_height * floor(($die_height - $margin - $core_bottom) / $row_height)}]
   set north_top [tile_line $core_top floor]
   set plan {}
 
+  # north row, control ends towards the first gap
   set x $core_left
   foreach role {grid0 grid1 grid2} orientation {MY R0 R0} {
     dict set plan $role [list $x [expr {$north_top - $sram_height}] $orientation]
     set x [expr {$x + $sram_width + $gap}]
   }
+
+  # south row, port 0 up, with gaps of 40 um where the core is wide enough
+  set south_gap [expr {min($gap, ($core_right - $south_left - 3 * $sram_width) / 2)}]
+  if {$south_gap < 0} {
+    return {}
+  }
   set x $south_left
   foreach role {spectrum replica_a replica_b} {
     dict set plan $role [list $x [expr {$south_top - $sram_height}] MX]
-    set x [expr {$x + $sram_width + $gap}]
+    set x [expr {$x + $sram_width + $south_gap}]
   }
-  dict set plan capture [list $core_left $capture_bottom MYR90]
-  dict set plan grid3 [list [expr {$core_right - $sram_height}] $grid3_bottom MXR90]
 
-  set interior_left [expr {$core_left + $sram_height + $halo}]
-  set interior_right [expr {$core_right - $sram_height - $halo}]
-  set interior_bottom [expr {$south_top + $halo}]
-  set interior_top [expr {$north_top - $sram_height - $halo}]
+  # middle row, its top edge on a tile line
+  set free [expr {$north_top - $south_top - 2 * $sram_height}]
+  set middle_top [tile_line [expr {$north_top - $sram_height - $north_share * $free}] round]
   set bank_width [dict get $srams bank0 width]
   set bank_height [dict get $srams bank0 height]
-  set x [expr {($interior_left + $interior_right - 2 * $bank_width - $bank_gap) / 2}]
-  set free [expr {$interior_top - $interior_bottom - 2 * $halo - $bank_height}]
-  set top [tile_line [expr {$interior_bottom + $halo + $bank_share * $free + $bank_height}] round]
-  foreach role {bank0 bank1} {
-    dict set plan $role [list $x [expr {$top - $bank_height}] R0]
-    set x [expr {$x + $bank_width + $bank_gap}]
+  if {$middle_row eq "row"} {
+    set passage [snap [expr {($core_right - $core_left - 2 * $sram_width - 2 * $bank_width) / 3}]]
+    dict set plan capture [list $core_left [expr {$middle_top - $sram_height}] MY]
+    set x [expr {$core_left + $sram_width + $passage}]
+    foreach role {bank0 bank1} {
+      dict set plan $role [list $x [expr {$middle_top - $bank_height}] R0]
+      set x [expr {$x + $bank_width + $passage}]
+    }
+    dict set plan grid3 [list [expr {$core_right - $sram_width}] [expr {$middle_top - $sram_height}] MX]
+  } else {
+    set turned_bottom [expr {($north_top - $sram_height + $south_top - $sram_width) / 2}]
+    dict set plan capture [list $core_left [clear_bottom capture MYR90 $turned_bottom] MYR90]
+    dict set plan grid3 [list [expr {$core_right - $sram_height}] [clear_bottom grid3 MXR90 $turned_bottom] MXR90]
+    set passage [snap [expr {($core_right - $core_left - 2 * $sram_height - 2 * $bank_width) / 3}]]
+    set x [expr {$core_left + $sram_height + $passage}]
+    foreach role {bank0 bank1} {
+      dict set plan $role [list $x [expr {$middle_top - $bank_height}] R0]
+      set x [expr {$x + $bank_width + $passage}]
+    }
+  }
+  if {$passage < 0} {
+    return {}
   }
   return $plan
 }
@@ -213,8 +233,12 @@ proc placeable_area {die_height} {
   global halo margin keepout core_left core_bottom row_height site_width
   set core_right [expr {$core_left + $site_width * floor((1.5 * $die_height - $margin - $core_left) / $site_width)}]
   set core_top [expr {$core_bottom + $row_height * floor(($die_height - $margin - $core_bottom) / $row_height)}]
+  set plan [plan_srams $die_height]
+  if {[dict size $plan] == 0} {
+    return 0
+  }
   set blocked [list [list $core_left $core_bottom $keepout $keepout]]
-  dict for {role location} [plan_srams $die_height] {
+  dict for {role location} $plan {
     lassign [sram_box $role $location] x1 y1 x2 y2
     lappend blocked [list [expr {max($x1 - $halo, $core_left)}] [expr {max($y1 - $halo, $core_bottom)}] \
       [expr {min($x2 + $halo, $core_right)}] [expr {min($y2 + $halo, $core_top)}]]
@@ -263,17 +287,22 @@ if {$utilization - [planned_utilization $rows] > [planned_utilization [expr {$ro
 }
 set die_height [expr {$rows * $row_height}]
 set die_width [expr {1.5 * $die_height}]
+if {[dict size [plan_srams $die_height]] == 0} {
+  error "at $rows rows the SRAM rows do not fit the core"
+}
 
-# The outline's goal in the locked limits bounds the die area.
+# The outline's goal returns to the limits when the netlist is frozen.
+# Until then the die follows the utilization alone, and the report says so.
 set limits [open signoff/acq.limits.toml]
 set limits_text [read $limits]
 close $limits
-if {![regexp {figure = "die_area_um2"\s+min = ([0-9.]+)\s+max = ([0-9.]+)} $limits_text -> area_min area_max]} {
-  error "no die_area_um2 goal in signoff/acq.limits.toml"
-}
 set die_area [expr {$die_width * $die_height}]
-if {$die_area < $area_min || $die_area > $area_max} {
-  error [format "die area %.0f um2 at %d rows is outside the locked window %s to %s" $die_area $rows $area_min $area_max]
+set outline_goal "the limits hold no outline goal"
+if {[regexp {figure = "die_area_um2"\s+min = ([0-9.]+)\s+max = ([0-9.]+)} $limits_text -> area_min area_max]} {
+  set outline_goal "locked outline goal $area_min to $area_max um2"
+  if {$die_area < $area_min || $die_area > $area_max} {
+    error [format "die area %.0f um2 at %d rows is outside the locked window %s to %s" $die_area $rows $area_min $area_max]
+  }
 }
 
 initialize_floorplan -site unithd \
@@ -313,38 +342,33 @@ foreach layer {met1 met2 met3 met4} {
 
 # rows
 # Rows stop 10 um from each SRAM, half the halo that the utilization figure
-# counts. With rows 20 um away the logic stood further from the SRAM pins,
-# and the global route overflowed more (runs groute-23 and groute-27).
-# Strips narrower than 14 um go, because tapcell leaves them without taps.
+# counts. Strips narrower than 14 um go, because tapcell leaves them
+# without taps, so the passages of the middle row hold no row.
 set row_halo 10.0
 cut_rows -halo_width_x $row_halo -halo_width_y $row_halo -row_min_width 14
 
-# The keep-out and the strip east of it up to the spectrum SRAM's halo have
-# no rows, and the placement stage blocks them. The strip is the route from
-# the south edge to the sample input registers.
-set strip [list [expr {int($core_left * $dbu)}] [expr {int($core_bottom * $dbu)}] \
-  [expr {int(([lindex [box_of spectrum] 0] - $halo) * $dbu)}] [expr {int($keepout * $dbu)}]]
+# The keep-out and the free strip east of it up to the spectrum SRAM's halo
+# have no rows, and the placement stage blocks them. The free strip is the
+# ECO's route from the south edge to the sample input registers.
+set strip_right [expr {[lindex [box_of spectrum] 0] - $halo}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMin] < [lindex $strip 2] && [$box yMin] < [lindex $strip 3]} {
+  if {[$box xMin] < int($strip_right * $dbu) && [$box yMin] < int($keepout * $dbu)} {
     odb::dbRow_destroy $row
   }
 }
 
-# fences
-# The strip above the keep-out holds the sample input registers alone, and
-# the corner east of grid2 holds the APB end of the bridge alone, since the
-# neck between grid2 and grid3 is its only way to the interior.
+# sample strip
+# The strip above the keep-out, west of the south row, holds the sample
+# input registers alone, beside the west pins.
 source flow/fences.tcl
 proc fence_um {name box} {
   global dbu
   return [fence $name [lmap value $box {expr {int(round($value * $dbu))}}]]
 }
 
-set sample_box [list $core_left $keepout [expr {[lindex [box_of spectrum] 0] - $halo}] [expr {[lindex [box_of capture] 1] - $halo}]]
-set corner_box [list [expr {[lindex [box_of grid2] 2] + $halo}] [expr {[lindex [box_of grid3] 3] + $halo}] $core_right $core_top]
+set sample_box [list $core_left $keepout $strip_right [lindex [box_of spectrum] 3]]
 set sample_group [fence_um sample_strip $sample_box]
-set corner_group [fence_um apb_corner $corner_box]
 
 proc bus {name width} {
   set bits {}
@@ -366,47 +390,6 @@ foreach port [concat sample_valid [bus sample_data 24]] {
   }
 }
 puts "sample strip: $members registers"
-
-# The APB end is every cell of the bridge and of its reset synchronizer
-# that is clocked by apb_pclk or feeds no core_clk register.
-proc clock_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in {CLK CLK_N GATE GATE_N}} {
-      set net [$iterm getNet]
-      return [expr {$net eq "NULL" ? "" : [$net getName]}]
-    }
-  }
-  return ""
-}
-
-set members 0
-foreach inst [$block getInsts] {
-  if {![regexp {^u_apb(_reset)?[./]} [$inst getName]]} {
-    continue
-  }
-  if {[[$inst getMaster] isSequential]} {
-    if {[clock_net $inst] ne "apb_pclk"} {
-      continue
-    }
-  } else {
-    set core_load 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        foreach load [[$iterm getNet] getITerms] {
-          if {[[[$load getInst] getMaster] isSequential] && [clock_net [$load getInst]] eq "core_clk"} {
-            set core_load 1
-          }
-        }
-      }
-    }
-    if {$core_load} {
-      continue
-    }
-  }
-  $corner_group addInst $inst
-  incr members
-}
-puts "apb corner: $members cells"
 close_fences
 
 # pins
@@ -424,13 +407,14 @@ proc place_edge_pins {pins edge from to} {
   }
 }
 
-# The sample bus, clock and reset enter the strip above the keep-out, the
-# report leaves through the gap between grid1 and grid2, and the APB and
-# scan pins stand on the corner's east edge.
+# The sample bus, clock and reset enter the sample strip, and the report
+# and the APB and scan pins stand on the north and east edges of the corner
+# east of grid2.
+set corner_box [list [expr {[lindex [box_of grid2] 2] + $halo}] [expr {[lindex [box_of grid2] 1] - $halo}] $core_right $core_top]
 place_edge_pins [concat core_clk core_rst_n sample_valid [bus sample_data 24]] \
   west [lindex $sample_box 1] [lindex $sample_box 3]
 place_edge_pins [concat irq report_valid report_ready [bus report_data 48]] \
-  north [lindex [box_of grid1] 2] [lindex [box_of grid2] 0]
+  north [lindex $corner_box 0] $core_right
 place_edge_pins [concat scan_en scan_mode [bus scan_in 8] [bus scan_out 8] \
   apb_pclk apb_presetn apb_psel apb_penable apb_pwrite apb_pready apb_pslverr \
   [bus apb_paddr 16] [bus apb_pwdata 32] [bus apb_prdata 32]] \
@@ -444,15 +428,31 @@ set taps [expr {$tap_share * $placeable}]
 set report [open $report_dir/2_floorplan.rpt w]
 puts $report [format "cell area, scan flops     %9.0f um2" $cell_area]
 puts $report [format "taps, estimate            %9.0f um2" $taps]
-puts $report [format "die                       %.2f x %.2f um, %d rows" $die_width $die_height $rows]
+puts $report [format "die                       %.2f x %.2f um, %d rows, %.0f um2" $die_width $die_height $rows $die_area]
+puts $report "outline                   $outline_goal"
 puts $report [format "core                      %.2f %.2f %.2f %.2f um" $core_left $core_bottom $core_right $core_top]
 puts $report [format "placeable area            %9.0f um2" $placeable]
 puts $report [format "utilization               %.2f%%" [expr {100 * ($cell_area + $taps) / $placeable}]]
-puts $report [format "slot capture-spectrum     %.2f um" [expr {[lindex [box_of capture] 1] - [lindex [box_of spectrum] 3]}]]
-puts $report [format "neck grid2-grid3          %.2f um high, %.2f um long" \
-  [expr {[lindex [box_of grid2] 1] - [lindex [box_of grid3] 3]}] [expr {[lindex [box_of grid2] 2] - [lindex [box_of grid3] 0]}]]
+puts $report "middle row                $middle_row"
+
+# channels and passages, between the SRAMs' edges
+puts $report [format "north channel             %.2f um between the rows" [expr {[lindex [box_of grid0] 1] - [lindex [box_of bank0] 3]}]]
+puts $report [format "south channel             %.2f um between the rows" [expr {[lindex [box_of bank0] 1] - [lindex [box_of spectrum] 3]}]]
+set order {capture bank0 bank1 grid3}
+for {set i 1} {$i < 4} {incr i} {
+  set west [lindex $order $i-1]
+  set east [lindex $order $i]
+  puts $report [format "passage %-8s %-8s %.2f um" $west $east [expr {[lindex [box_of $east] 0] - [lindex [box_of $west] 2]}]]
+}
+if {$middle_row eq "turned"} {
+  puts $report [format "channel ends, west        %.2f below, %.2f above capture" \
+    [expr {[lindex [box_of capture] 1] - [lindex [box_of spectrum] 3]}] [expr {[lindex [box_of grid0] 1] - [lindex [box_of capture] 3]}]]
+  puts $report [format "channel ends, east        %.2f below, %.2f above grid3" \
+    [expr {[lindex [box_of grid3] 1] - [lindex [box_of replica_b] 3]}] [expr {[lindex [box_of grid2] 1] - [lindex [box_of grid3] 3]}]]
+}
 puts $report [format "sample strip              %.2f %.2f %.2f %.2f um" {*}$sample_box]
-puts $report [format "apb corner                %.2f %.2f %.2f %.2f um" {*}$corner_box]
+puts $report [format "free strip                %.2f to %.2f um" $keepout $strip_right]
+puts $report [format "corner east of grid2      %.2f %.2f %.2f %.2f um" {*}$corner_box]
 dict for {role sram} $srams {
   puts $report [format "%-25s %-5s %.2f %.2f %.2f %.2f" $role [[dict get $sram inst] getOrient] {*}[dict get $sram box]]
 }

@@ -43,7 +43,7 @@ pdngen
 # The ring's met4 sides run east to west along the short edges here, and
 # the met5 straps run beside them. Each side gets a met5 piece of its own
 # width on top of it, joined to it by vias along its length and carried
-# 80 um into the interior, where it takes vias to the met4 straps of its
+# 80 um towards the banks, where it takes vias to the met4 straps of its
 # net. The floorplan placed these SRAMs where the pieces clear the straps.
 set via ""
 foreach candidate [$block getVias] {
@@ -109,7 +109,7 @@ set vias 0
 foreach inst $turned {
   set box [$inst getBBox]
   set core [$block getCoreArea]
-  # the interior lies east of a west-flush SRAM and west of an east-flush one
+  # the logic lies east of a west-flush SRAM and west of an east-flush one
   if {[$box xMin] - [$core xMin] < [$core xMax] - [$box xMax]} {
     set x1 [$box xMin]
     set x2 [expr {[$box xMax] + $reach}]

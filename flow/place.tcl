@@ -10,7 +10,7 @@ write_db $build_dir/4_1_taps.odb
 
 # tie cells
 # Synthesis leaves one tie cell for each constant, wired to the tied-off
-# SRAM ports all round the ring. Each load gets its own tie cell instead.
+# SRAM ports of all three rows. Each load gets its own tie cell instead.
 set tie_cell [get_full_name [lindex [get_lib_cells */sky130_fd_sc_hd__conb_1] 0]]
 repair_tie_fanout -separation 5 $tie_cell/LO
 repair_tie_fanout -separation 5 $tie_cell/HI
@@ -18,14 +18,14 @@ close_fences
 
 # global placement
 # A tie cell that abuts some cells breaks the npc.2 rule, so it keeps one
-# free site on each side.
+# free site on each side. The placer is routability driven and reads the
+# global route's derating. Its target density is the fill that the
+# channels reach after repair and the clock tree, so that no part of a
+# channel starts fuller than the mean that it ends at.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-# The timing-driven placer keeps no buffers of its own repair. Kept, those
-# of its second pass came at an overflow of 0.19, on wires that the spread
-# had not yet shortened: 19,342 buffers and 18.8% more area, which left
-# the interior too full to route (the global route overflowed everywhere).
-set density 0.69
-global_placement -timing_driven -density $density -keep_resize_below_overflow 0
+source flow/derating.tcl
+set density 0.56
+global_placement -timing_driven -routability_driven -density $density -keep_resize_below_overflow 0
 
 # The keep-out and the strip east of it up to the spectrum SRAM's halo are
 # blocked only now. The placer counts a placement blockage's area against
@@ -81,63 +81,27 @@ foreach inst [$block getInsts] {
   }
 }
 
-# nets through the neck and the slot
-# The corner fence's only way to the interior is the neck between grid2 and
-# grid3, and the strip above the keep-out's is the slot between capture and
-# the south row. A net with pins on both sides of either passes through it.
-# Ports count as pins.
-proc crossing_nets {inside} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set sides {}
-    foreach iterm [$net getITerms] {
-      lassign [[$iterm getInst] getLocation] x y
-      dict set sides [{*}$inside $x $y] 1
-    }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      dict set sides [{*}$inside [$box xMin] [$box yMin]] 1
-    }
-    if {[dict size $sides] == 2} {
-      incr count
-    }
-  }
-  return $count
-}
-
-set corner [lindex [[$block findRegion apb_corner] getBoundaries] 0]
-proc in_corner {x y} {
-  global corner
-  return [expr {$x >= [$corner xMin] && $y >= [$corner yMin]}]
-}
-set neck_nets [crossing_nets in_corner]
-
-foreach inst [$block getInsts] {
-  if {[regexp {^u_capture[./]u_macro$} [$inst getName]]} {
-    set slot_top [[$inst getBBox] yMin]
-  }
-  if {[regexp {^u_spectrum[./]u_macro$} [$inst getName]]} {
-    set slot_left [[$inst getBBox] xMin]
+set nets 0
+set wire 0.0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] > 1} {
+    set box [$net getTermBBox]
+    set wire [expr {$wire + double([$box dx] + [$box dy]) / $dbu}]
+    incr nets
   }
 }
-proc in_strip {x y} {
-  global slot_top slot_left
-  return [expr {$x < $slot_left && $y < $slot_top}]
-}
-set slot_nets [crossing_nets in_strip]
 
 set report [open $report_dir/4_place.rpt w]
 puts $report [format "cells, taps in         %d" $cell_count]
 puts $report [format "cell area, taps in     %.0f um2" $cell_area]
-puts $report [format "nets through the neck  %d" $neck_nets]
-puts $report [format "nets through the slot  %d" $slot_nets]
+puts $report [format "signal nets            %d" $nets]
+puts $report [format "half-perimeter wire    %.3f m" [expr {$wire / 1e6}]]
 puts $report [format "setup WNS, slow        %.3f ns" [sta::worst_slack -max -scene slow]]
 puts $report [format "setup TNS, slow        %.3f ns" [sta::total_negative_slack -max -scene slow]]
 puts $report [format "hold WNS, fast         %.3f ns" [sta::worst_slack -min -scene fast]]
 puts $report [format "hold TNS, fast         %.3f ns" [sta::total_negative_slack -min -scene fast]]
+source flow/wire_budget.tcl
+wire_budget $route_derating $report
 close $report
 report_checks -path_delay max -scenes slow -format full_clock_expanded >> $report_dir/4_place.rpt
 report_checks -path_delay min -scenes fast -format full_clock_expanded >> $report_dir/4_place.rpt

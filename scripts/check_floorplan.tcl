@@ -205,7 +205,7 @@ set intruders [lsort -unique $intruders]
 check "keep-out free of wires below met5" [expr {[llength $intruders] == 0}] \
   "[llength $intruders] nets: [lrange $intruders 0 4]"
 
-# SRAM ring
+# SRAM rows
 proc sram {block role} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [regexp "^u_$role\[./\]u_macro\$" [$inst getName]]} {
@@ -220,7 +220,7 @@ proc sram_box {role} {
   return [box_um $block [[sram $block $role] getBBox]]
 }
 
-proc check_row {roles orientations edge reference} {
+proc check_row {roles orientations gap edge reference} {
   global block
   set boxes {}
   set ok 1
@@ -231,8 +231,8 @@ proc check_row {roles orientations edge reference} {
     lappend boxes [sram_box $role]
   }
   for {set i 1} {$i < [llength $boxes]} {incr i} {
-    set gap [expr {[lindex $boxes $i 0] - [lindex $boxes $i-1 2]}]
-    if {abs($gap - 40) > 0.01 || abs([lindex $boxes $i 3] - [lindex $boxes 0 3]) > 0.01} {
+    set spacing [expr {[lindex $boxes $i 0] - [lindex $boxes $i-1 2]}]
+    if {abs($spacing - $gap) > 0.01 || abs([lindex $boxes $i 3] - [lindex $boxes 0 3]) > 0.01} {
       set ok 0
     }
   }
@@ -244,63 +244,126 @@ proc check_row {roles orientations edge reference} {
     set ok 0
   }
   check "row [join $roles {, }]" $ok \
-    [format "%s, 40 um gaps, %.2f um from the %s edge of the core" [join $orientations /] $offset $edge]
+    [format "%s, %.2f um gaps, %.2f um from the %s edge of the core" [join $orientations /] $gap $offset $edge]
 }
 
-check_row {grid0 grid1 grid2} {MY R0 R0} north $core_top
-check_row {spectrum replica_a replica_b} {MX MX MX} south $core_bottom
+# The south row's gaps shrink below 40 um when the core is too narrow for
+# three SRAMs from x = 290 um.
+set sram_width [expr {[lindex [sram_box spectrum] 2] - [lindex [sram_box spectrum] 0]}]
+set south_gap [expr {min(40.0, ($core_right - 290 - 3 * $sram_width) / 2)}]
+check_row {grid0 grid1 grid2} {MY R0 R0} 40 north $core_top
+check_row {spectrum replica_a replica_b} {MX MX MX} $south_gap south $core_bottom
 check "grid0 flush west" [expr {abs([lindex [sram_box grid0] 0] - $core_left) < 0.01}] \
   [format "x = %.2f um" [lindex [sram_box grid0] 0]]
 check "south row start" [expr {abs([lindex [sram_box spectrum] 0] - 290) < 0.01}] \
   [format "spectrum at x = %.2f um" [lindex [sram_box spectrum] 0]]
 
-# Capture is turned with port 0 east and its control end north, flush west,
-# at least 60 um above the south row. grid3 is turned with port 0 west,
-# flush east, at the bottom of its column (within one met5 pitch of the
-# 40 um gap above the south row).
-lassign [sram_box capture] x1 y1 x2 y2
-set slot [expr {$y1 - [lindex [sram_box spectrum] 3]}]
-check "capture" [expr {[[sram $block capture] getOrient] eq "MYR90" && abs($x1 - $core_left) < 0.01 \
-  && $slot >= 60 && $y2 + 40 <= [lindex [sram_box grid0] 1]}] \
-  [format "%s, x = %.2f um, slot above the south row %.2f um" [[sram $block capture] getOrient] $x1 $slot]
-lassign [sram_box grid3] x1 y1 x2 y2
-set below [expr {$y1 - [lindex [sram_box replica_b] 3]}]
-check "grid3" [expr {[[sram $block grid3] getOrient] eq "MXR90" && abs($x2 - $core_right) < 0.01 \
-  && $below >= 40 && $below < 40 + 27.2}] \
-  [format "%s, east edge %.2f um, %.2f um above the south row" [[sram $block grid3] getOrient] $x2 $below]
-set neck [expr {[lindex [sram_box grid2] 1] - $y2}]
-check "neck between grid2 and grid3" [expr {$neck >= 80 && [lindex [sram_box grid2] 2] > $x1}] \
-  [format "%.2f um high, %.2f um long" $neck [expr {[lindex [sram_box grid2] 2] - $x1}]]
+# middle row
+# The arrangement is read from capture's orientation, MY for the four
+# SRAMs in one row and MYR90 for capture and grid3 turned onto the west and
+# east edges.
+set order {capture bank0 bank1 grid3}
+set capture_orient [[sram $block capture] getOrient]
+switch $capture_orient {
+  MY { set middle_row row }
+  MYR90 { set middle_row turned }
+  default { set middle_row unknown }
+}
+check "middle row arrangement" [expr {$middle_row ne "unknown"}] "capture $capture_orient, $middle_row"
 
-# The banks stand upright side by side in the interior, with a gap that the
-# halos cover and at least 40 um to every other SRAM.
-set interior [list [expr {[lindex [sram_box capture] 2] + 40}] [expr {[lindex [sram_box spectrum] 3] + 40}] \
-  [expr {[lindex [sram_box grid3] 0] - 40}] [expr {[lindex [sram_box grid0] 1] - 40}]]
-set ok 1
-foreach role {bank0 bank1} {
+set north_bottom [tcl::mathfunc::min {*}[lmap role {grid0 grid1 grid2} {lindex [sram_box $role] 1}]]
+set south_top [tcl::mathfunc::max {*}[lmap role {spectrum replica_a replica_b} {lindex [sram_box $role] 3}]]
+set orients [lmap role $order {[sram $block $role] getOrient}]
+lassign [sram_box capture] capture_left capture_bottom capture_right capture_top
+lassign [sram_box grid3] grid3_left grid3_bottom grid3_right grid3_top
+set passages {}
+for {set i 1} {$i < 4} {incr i} {
+  lappend passages [expr {[lindex [sram_box [lindex $order $i]] 0] - [lindex [sram_box [lindex $order $i-1]] 2]}]
+}
+set passage_spread [expr {[tcl::mathfunc::max {*}$passages] - [tcl::mathfunc::min {*}$passages]}]
+set flush [expr {abs($capture_left - $core_left) < 0.01 && abs($grid3_right - $core_right) < 0.01}]
+
+# The passages may differ by one site, which the last one takes.
+if {$middle_row eq "turned"} {
+  set banks_top [lindex [sram_box bank0] 3]
+  set ok [expr {$orients eq {MYR90 R0 R0 MXR90} && $flush && $passage_spread < 0.46 \
+    && abs([lindex [sram_box bank1] 3] - $banks_top) < 0.01 \
+    && min($capture_bottom, $grid3_bottom) > $south_top && max($capture_top, $grid3_top) < $north_bottom}]
+  check "middle row (turned)" $ok \
+    [format "%s, capture at x = %.2f um, grid3 east edge at %.2f um, between the rows from %.2f to %.2f um, banks' tops at %.2f um, passages within %.2f um" \
+      [join $orients /] $capture_left $grid3_right [expr {min($capture_bottom, $grid3_bottom)}] \
+      [expr {max($capture_top, $grid3_top)}] $banks_top $passage_spread]
+  set minimum_passage 180
+  set middle_roles {bank0 bank1}
+} else {
+  set tops [lmap role $order {lindex [sram_box $role] 3}]
+  set top_spread [expr {[tcl::mathfunc::max {*}$tops] - [tcl::mathfunc::min {*}$tops]}]
+  set ok [expr {$orients eq {MY R0 R0 MX} && $flush && $passage_spread < 0.46 && $top_spread < 0.01}]
+  check "middle row (row)" $ok \
+    [format "%s, capture at x = %.2f um, grid3 east edge at %.2f um, tops within %.2f um, passages within %.2f um" \
+      [join $orients /] $capture_left $grid3_right $top_spread $passage_spread]
+  set minimum_passage 30
+  set middle_roles $order
+}
+
+# A narrower netlist narrows the core and with it the passages, which
+# carry every net between the channels.
+set narrow [lmap width $passages {expr {$width < $minimum_passage ? $width : [continue]}}]
+check "passage width" [expr {$middle_row ne "unknown" && [llength $narrow] == 0}] \
+  [format "%.2f, %.2f and %.2f um, at least %d um" {*}$passages $minimum_passage]
+
+# channels, between the facing edges of the rows
+set middle_top [tcl::mathfunc::max {*}[lmap role $middle_roles {lindex [sram_box $role] 3}]]
+set middle_bottom [tcl::mathfunc::min {*}[lmap role $middle_roles {lindex [sram_box $role] 1}]]
+set north_channel [expr {$north_bottom - $middle_top}]
+set south_channel [expr {$middle_bottom - $south_top}]
+check "channel height" [expr {$north_channel >= 150 && $south_channel >= 150}] \
+  [format "north %.2f um, south %.2f um, at least 150 um" $north_channel $south_channel]
+
+# channel ends beside the turned SRAMs
+proc facing_gaps {role} {
+  global core_bottom core_top
   lassign [sram_box $role] x1 y1 x2 y2
-  lassign $interior ix1 iy1 ix2 iy2
-  if {[[sram $block $role] getOrient] ne "R0" || $x1 < $ix1 || $y1 < $iy1 || $x2 > $ix2 || $y2 > $iy2} {
-    set ok 0
+  set below $core_bottom
+  set above $core_top
+  foreach other {spectrum replica_a replica_b grid0 grid1 grid2} {
+    lassign [sram_box $other] ox1 oy1 ox2 oy2
+    if {$ox1 >= $x2 || $ox2 <= $x1} {
+      continue
+    }
+    if {$oy2 <= $y1} {
+      set below [expr {max($below, $oy2)}]
+    } elseif {$oy1 >= $y2} {
+      set above [expr {min($above, $oy1)}]
+    }
   }
+  return [list [expr {$y1 - $below}] [expr {$above - $y2}]]
 }
-set bank_gap [expr {[lindex [sram_box bank1] 0] - [lindex [sram_box bank0] 2]}]
-if {$bank_gap < 40 || ($bank_gap > 40.01 && $bank_gap < 54)} {
-  set ok 0
-}
-check "banks" $ok [format "R0 in the interior, %.2f um apart" $bank_gap]
 
-# fences and the ECO strip
-# The sample strip holds the sample input registers and cells that feed
-# them alone, and the corner the APB end of the bridge alone. South of the
-# sample strip, the strip east of the keep-out holds no cell.
-foreach name {sample_strip apb_corner} {
-  set region [$block findRegion $name]
-  if {$region eq "NULL"} {
-    check "fence $name" 0 "missing"
-    continue
+if {$middle_row eq "turned"} {
+  set ends [concat [facing_gaps capture] [facing_gaps grid3]]
+  check "channel ends" [expr {[tcl::mathfunc::min {*}$ends] >= 38}] \
+    [format "capture %.2f below, %.2f above, grid3 %.2f below, %.2f above, at least 38 um" {*}$ends]
+}
+
+# sample strip
+# The strip above the keep-out, west of the spectrum SRAM's halo, holds the
+# sample input registers and the cells that feed them alone.
+set strip_right [expr {[lindex [sram_box spectrum] 0] - 20}]
+set strip_box [list $core_left 250 $strip_right [lindex [sram_box spectrum] 3]]
+set region [$block findRegion sample_strip]
+set others [lsearch -all -inline -not [lmap other [$block getRegions] {$other getName}] sample_strip]
+if {$region eq "NULL"} {
+  check "fence sample_strip" 0 "missing"
+} else {
+  set boundaries [$region getBoundaries]
+  set fence [box_um $block [lindex $boundaries 0]]
+  set exact [expr {[llength $boundaries] == 1}]
+  foreach value $fence wanted $strip_box {
+    if {abs($value - $wanted) > 0.005} {
+      set exact 0
+    }
   }
-  set fence [box_um $block [lindex [$region getBoundaries] 0]]
   set members 0
   set strangers {}
   set outside 0
@@ -312,7 +375,7 @@ foreach name {sample_strip apb_corner} {
       continue
     }
     set inside [overlaps [box_um $block [$inst getBBox]] $fence]
-    if {[$inst getGroup] ne "NULL" && [[$inst getGroup] getName] eq $name} {
+    if {[$inst getGroup] ne "NULL" && [[$inst getGroup] getName] eq "sample_strip"} {
       incr members
       if {!$inside} {
         incr outside
@@ -321,39 +384,99 @@ foreach name {sample_strip apb_corner} {
       lappend strangers [$inst getName]
     }
   }
-  check "fence $name" [expr {$members > 0 && [llength $strangers] == 0 && $outside == 0}] \
-    "$members cells of the fence, $outside of them outside, [llength $strangers] other cells inside [lrange $strangers 0 4]"
+  check "fence sample_strip" [expr {$exact && [llength $others] == 0 && $members > 0 && [llength $strangers] == 0 && $outside == 0}] \
+    [format "%.2f %.2f %.2f %.2f um, %d cells of the fence, %d of them outside, %d other cells inside %s, other fences: %s" \
+      {*}$fence $members $outside [llength $strangers] [lrange $strangers 0 4] [expr {$others eq {} ? {none} : $others}]]
 }
 
-set eco_strip [list $core_left $core_bottom [expr {[lindex [sram_box spectrum] 0] - 20}] 250]
+# free strip
+# The ECO routes the sample bus from the south edge through the strip east
+# of the keep-out, up to the spectrum SRAM's halo.
+set free_strip [list 250 $core_bottom $strip_right 250]
 set cells_in 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isCore] && [overlaps [box_um $block [$inst getBBox]] $eco_strip]} {
+  if {[[$inst getMaster] isCore] && [overlaps [box_um $block [$inst getBBox]] $free_strip]} {
     incr cells_in
   }
 }
-check "ECO strip free of cells" [expr {$cells_in == 0}] "$cells_in instances east of the keep-out below 250 um"
+check "free strip free of cells" [expr {$cells_in == 0}] \
+  [format "%d instances in x = 250 to %.2f um below 250 um" $cells_in $strip_right]
 
-# nets through the neck, from the placement report
-set neck_nets ""
-set report [open [file join $build_dir reports 4_place.rpt]]
-foreach line [split [read $report] "\n"] {
-  regexp {^nets through the neck\s+(\d+)} $line -> neck_nets
+set rows_in 0
+foreach row [$block getRows] {
+  set box [box_um $block [$row getBBox]]
+  if {[overlaps $box $keepout] || [overlaps $box $free_strip]} {
+    incr rows_in
+  }
 }
-close $report
-check "nets through the neck" [expr {$neck_nets ne "" && $neck_nets < 120}] \
-  [expr {$neck_nets eq "" ? "no count in the placement report" : "$neck_nets, below 120"}]
+check "keep-out and free strip free of rows" [expr {$rows_in == 0}] "$rows_in rows overlap them"
+
+# passages
+# In a row the passages are narrower than the row cut, so they hold no row
+# and no cell. The turned arrangement's passages are open floor and are not
+# checked for cells.
+set passage_boxes {}
+for {set i 1} {$i < 4} {incr i} {
+  lassign [sram_box [lindex $order $i-1]] x1 y1 x2 y2
+  lassign [sram_box [lindex $order $i]] east_x1 east_y1 east_x2 east_y2
+  lappend passage_boxes [list $x2 [expr {max($y1, $east_y1)}] $east_x1 [expr {min($y2, $east_y2)}]]
+}
+if {$middle_row eq "turned"} {
+  puts "NOTE  passages free of cells: not checked, since the turned arrangement places logic in its passages"
+} else {
+  set cells_in 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore]} {
+      continue
+    }
+    set box [box_um $block [$inst getBBox]]
+    foreach passage $passage_boxes {
+      if {[overlaps $box $passage]} {
+        incr cells_in
+        break
+      }
+    }
+  }
+  check "passages free of cells" [expr {$cells_in == 0}] "$cells_in instances in the three passages"
+}
+
+# wire budget of the passages, from the placement report
+# The counts are printed, not judged: the global route's overflow judges
+# the passages, and a passage over its derated tracks stands in
+# signoff/pending. A missing line fails.
+set budget {}
+set report_file [file join $build_dir reports 4_place.rpt]
+if {[file exists $report_file]} {
+  set report [open $report_file]
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^(?:passage\s+)?(\w+) to (\w+)\s+(\d+)\s+(\d+)\s+\d+%} $line -> west east nets tracks]} {
+      dict set budget "$west $east" [list $nets $tracks]
+    }
+  }
+  close $report
+}
+for {set i 1} {$i < 4} {incr i} {
+  set west [lindex $order $i-1]
+  set east [lindex $order $i]
+  if {![dict exists $budget "$west $east"]} {
+    check "wire budget, $west to $east" 0 "no line in $report_file"
+    continue
+  }
+  lassign [dict get $budget "$west $east"] nets tracks
+  puts [format "NOTE  wire budget, %s to %s: %d nets on %d derated tracks, %.0f%%" $west $east $nets $tracks \
+    [expr {$tracks > 0 ? 100.0 * $nets / $tracks : 999}]]
+}
 
 # pins
-# The sample bus, clock and reset enter the strip above the keep-out, the
-# report leaves through the gap between grid1 and grid2, and the APB and
-# scan pins stand on the corner's east edge. In the ECO revision the sample
-# bus enters from the south edge between the keep-out and the spectrum SRAM.
-set sample_top [lindex [sram_box capture] 1]
+# The sample bus, clock and reset enter the sample strip from the west, and
+# the report, APB and scan pins stand on the north and east edges of the
+# corner east of grid2. In the ECO revision the sample bus enters from the
+# south edge between the keep-out and the spectrum SRAM.
+set sample_bottom [lindex $strip_box 1]
+set sample_top [lindex $strip_box 3]
 set spectrum_left [lindex [sram_box spectrum] 0]
-set report_left [lindex [sram_box grid1] 2]
-set report_right [lindex [sram_box grid2] 0]
-set corner_bottom [lindex [sram_box grid3] 3]
+set corner_left [expr {[lindex [sram_box grid2] 2] + 20}]
+set corner_bottom [expr {[lindex [sram_box grid2] 1] - 20}]
 set misplaced {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -381,11 +504,11 @@ foreach bterm [$block getBTerms] {
   if {$revision eq "eco" && [regexp {^sample_} $name]} {
     set ok [expr {$edge eq "south" && $x1 >= 250 && $x2 <= $spectrum_left}]
   } elseif {[regexp {^(core_clk|core_rst_n|sample_)} $name]} {
-    set ok [expr {$edge eq "west" && $y1 >= 250 && $y2 <= $sample_top}]
+    set ok [expr {$edge eq "west" && $y1 >= $sample_bottom && $y2 <= $sample_top}]
   } elseif {[regexp {^(report_|irq)} $name]} {
-    set ok [expr {$edge eq "north" && $x1 >= $report_left && $x2 <= $report_right}]
+    set ok [expr {$edge eq "north" && $x1 >= $corner_left && $x2 <= $core_right}]
   } elseif {[regexp {^(apb_|scan_)} $name]} {
-    set ok [expr {$edge eq "east" && $y1 >= $corner_bottom}]
+    set ok [expr {$edge eq "east" && $y1 >= $corner_bottom && $y2 <= $core_top}]
   } else {
     set ok 0
   }
