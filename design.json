@@ -39,7 +39,7 @@
     "plusargs": [
       "+test=workload +case=workload",
       "+test=case +case=hypotheses",
-      "+test=case +case=peaks_straddle",
+      "+test=case +case=peaks_straddle,carries",
       "+test=case +case=peak_rule",
       "+test=case +case=saturation",
       "+test=window",

@@ -277,6 +277,61 @@ def case_saturation(width):
     return case
 
 
+# a single sample at the window start gives every bin the same spectrum value
+CARRY_SAMPLE = (2047 << 12) | 1024
+CARRY_REACH = 1024
+
+
+def carry_word(model, spectrum_bin, word, rb_im):
+    """The replica A word nearest word whose imaginary product with the bin borrows into a_im."""
+    sr, si = spectrum_bin
+    ar0, ai0 = model.top_complex(word)
+    modulus = 1 << (model.width - 1)
+
+    # every A_re near the word, with the A_im that leaves 0 to 15 in the low bits, at both signs
+    ar = np.arange(max(ar0 - CARRY_REACH, -32768), min(ar0 + CARRY_REACH, 32768))[:, None, None]
+    low = np.arange(16)[None, :, None]
+    ai = (si * ar - low) * pow(sr, -1, modulus) % modulus - np.array([0, modulus])[None, None, :]
+    product = si * ar - sr * ai
+
+    # the multiplier splits A_re at bit 8, and bit 4 of S'_im times the low byte must be set,
+    # so that losing it moves the product below the multiple of 2^15 and lowers P_im by one
+    fits = (((si * (ar & 255)) >> 4) & 1) == 1
+    fits = fits & ((((product >> 15) + rb_im) & 1) == 0)
+    ar, ai = np.broadcast_arrays(ar, ai)
+    distance = np.where(fits, np.abs(ar - ar0) + np.abs(ai - ai0), 1 << 20)
+    best = np.unravel_index(np.argmin(distance), distance.shape)
+    assert fits[best], word
+    return acq.pack_complex(int(ar[best]), int(ai[best]))
+
+
+def case_carries():
+    samples = [CARRY_SAMPLE] + [0] * (acq.POINTS - 1)
+    settings = dict(HYP_LAST=0, OFFSET_STEP=1, LAG_BASE=500, ENERGY_SHIFT=0, ROT0=rot_word(0.9))
+    replica_a, replica_b = npss_replicas()
+
+    # the NPSS replica A, each word moved to the nearest one whose product borrows
+    model = acq.AcqModel()
+    s_re, s_im = model.forward([acq.capture_word(s) for s in samples], 0, 0)
+    assert len(set(zip(s_re, s_im))) == 1
+    sr, si = s_re[0], s_im[0]
+    r_re, r_im = model.top_complex(settings["ROT0"])
+    shift = model.width - 1
+    nudged = []
+    for k in range(acq.POINTS):
+        br, bi = model.top_complex(replica_b[k])
+        b_re = (sr * br + si * bi) >> shift
+        b_im = (si * br - sr * bi) >> shift
+        rb_im = (r_re * b_im + r_im * b_re) >> shift
+        nudged.append(carry_word(model, (sr, si), replica_a[k], rb_im))
+    case = Case("carries", (nudged, replica_b))
+    case.add_pass(samples, **settings)
+    case.spectrum_bin = (sr, si)
+    case.largest_nudge = max(max(abs(a - b) for a, b in zip(model.top_complex(x), model.top_complex(y)))
+                             for x, y in zip(nudged, replica_a))
+    return case
+
+
 # checks that each case shows what its name says
 
 def check_workload(case):
@@ -350,6 +405,30 @@ def check_saturation(case):
             f"after reaching 65535 exactly in pass 0; grid 1 row 6 at {grid1[6].max()}, flag clear"]
 
 
+def check_carries(case):
+    setup, samples = case.passes[0]
+    model = acq.AcqModel(case.model.width)
+    model.replica_a = case.replica_a
+    model.replica_b = case.replica_b
+    spectrum = model.forward([acq.capture_word(s) for s in samples], setup["FREQ0"], setup["RATE0"])
+    p_re, p_im = model.product(spectrum, 8, setup["OFFSET_STEP"], setup["ROT0"])
+    shift = model.width - 1
+    sr, si = case.spectrum_bin
+    for k in range(acq.POINTS):
+        ar, ai = model.top_complex(case.replica_a[k])
+        assert (si * ar - sr * ai) & ((1 << shift) - 1) < 16
+
+    # one LSB less in every P_im reaches the inverse output at lag 0 alone
+    q_re, q_im = model.inverse(p_re, p_im)
+    low_re, low_im = model.inverse(p_re, [v - 1 for v in p_im])
+    assert low_re == q_re and low_im[0] == q_im[0] - 1 and low_im[1:] == q_im[1:]
+    t = (acq.POINTS - setup["LAG_BASE"]) % acq.POINTS
+    assert t < acq.LAGS and case.model.energy(0, 8, t) == q_re[0] ** 2 + q_im[0] ** 2
+    return [f"  spectrum {sr:+d} {si:+d}j in every bin, replica A nudged by at most {case.largest_nudge} LSB",
+            f"  lag 0 of offset 8 is {q_re[0]:+d} {q_im[0]:+d}j, energy {case.model.energy(0, 8, t)}; "
+            f"one LSB less in every P_im gives {(q_re[0] ** 2 + (q_im[0] - 1) ** 2)}"]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--width", type=int, default=16, help="FFT_WIDTH of the design")
@@ -363,6 +442,7 @@ def main():
         (case_peaks_straddle(), check_peaks_straddle),
         (case_peak_rule(), check_peak_rule),
         (case_saturation(args.width), check_saturation),
+        (case_carries(), check_carries),
     ]
     for case, check in cases:
         case.run(args.width)

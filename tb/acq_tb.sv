@@ -938,7 +938,20 @@ module acq_tb;
   initial begin
     wait (reset_done);
     if (test_name == "workload" || test_name == "case") begin
-      test_case(test_name == "workload");
+      string names[$];
+      int first;
+      first = 0;
+
+      // +case may name several cases, separated by commas, which run one after another
+      for (int i = 0; i <= case_name.len(); i++) begin
+        if (i == case_name.len() || case_name[i] == ",") begin
+          names.push_back(case_name.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
+      foreach (names[i]) begin
+        test_case(test_name == "workload", names[i]);
+      end
       finish_bench();
     end
   end

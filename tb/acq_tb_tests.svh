@@ -59,8 +59,9 @@
   endtask
 
   // sustained workload and model cases
-  task automatic test_case(bit workload);
+  task automatic test_case(bit workload, string name);
     int passes;
+    int first_pass;
     settings_t s;
     logic [47:0] got[8];
     logic [47:0] expected[8];
@@ -75,13 +76,18 @@
     real engine_end_ns;
     logic [31:0] first_hyp_cycles;
 
-    label = workload ? "workload" : {"case ", case_name};
+    label = workload ? "workload" : {"case ", name};
     start_group({label, " setup"});
-    passes = load_case(case_name);
-    check(passes >= 1 && passes <= MAX_PASSES, $sformatf("case %s holds %0d passes", case_name, passes));
+    passes = load_case(name);
+    check(passes >= 1 && passes <= MAX_PASSES, $sformatf("case %s holds %0d passes", name, passes));
     if (passes < 1 || passes > MAX_PASSES) begin
       return;
     end
+
+    // a case that follows another in the same run starts from clear flags, and its pass fields move up
+    apb_read(REG_PASS_COUNT, data);
+    first_pass = int'(data);
+    apb_write(REG_GRID_SAT, 32'hf);
     apb_write(REG_IRQ_ENABLE, 3);
     load_replicas();
     for (int h = 0; h < 4; h++) begin
@@ -108,7 +114,10 @@
       run_pass(s, 512 * p, workload ? 8 : $urandom_range(30), got, measured);
       engine_start_ns = $realtime - real'(cycle - last_window_cycle) * core_period;
       engine_end_ns = engine_start_ns + real'(measured) * core_period;
-      foreach (expected[i]) expected[i] = reports_memory[8 * p + i];
+      foreach (expected[i]) begin
+        expected[i] = reports_memory[8 * p + i];
+        expected[i][47:35] = expected[i][47:35] + 13'(first_pass);
+      end
       compare_reports(got, expected, 8, $sformatf("pass %0d", p));
       read_check(REG_GRID_SAT, 32'(grid_sat_memory[p]), "GRID_SAT after the pass");
       read_check(REG_STATUS, STATUS_IDLE, "STATUS after the reports");
