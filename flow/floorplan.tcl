@@ -334,6 +334,22 @@ proc box_of {role} {
   return [dict get $srams $role box]
 }
 
+# SRAM obstructions
+# The SRAMs' LEFs obstruct 97 to 99% of met1 to met4 and leave slivers,
+# which the detailed router used beside their met1 (run route-5). Each
+# SRAM is
+# obstructed on met1 to met4 over its whole area but a 1.5 um band along
+# its edges, where its pins lie.
+set pin_band 1.5
+dict for {role sram} $srams {
+  lassign [dict get $sram box] x1 y1 x2 y2
+  set box [lmap value [list [expr {$x1 + $pin_band}] [expr {$y1 + $pin_band}] [expr {$x2 - $pin_band}] [expr {$y2 - $pin_band}]] \
+    {expr {int(round($value * $dbu))}}]
+  foreach layer {met1 met2 met3 met4} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box
+  }
+}
+
 # keep-out
 set keepout_box [list 0 0 [expr {int($keepout * $dbu)}] [expr {int($keepout * $dbu)}]]
 foreach layer {met1 met2 met3 met4} {
@@ -346,6 +362,24 @@ foreach layer {met1 met2 met3 met4} {
 # without taps, so the passages of the middle row hold no row.
 set row_halo 10.0
 cut_rows -halo_width_x $row_halo -halo_width_y $row_halo -row_min_width 14
+
+# The row arrangement's passages carry wires only, so the rows left
+# between its SRAMs' halos go too, and with them the row pieces that reach
+# into a passage's mouth.
+if {$middle_row eq "row"} {
+  set order {capture bank0 bank1 grid3}
+  for {set i 1} {$i < 4} {incr i} {
+    set west [lindex [box_of [lindex $order $i-1]] 2]
+    lassign [box_of [lindex $order $i]] east bottom - top
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMin] >= int($west * $dbu) && [$box xMax] <= int($east * $dbu) \
+        && [$box yMin] < int($top * $dbu) && [$box yMax] > int($bottom * $dbu)} {
+        odb::dbRow_destroy $row
+      }
+    }
+  }
+}
 
 # The keep-out and the free strip east of it up to the spectrum SRAM's halo
 # have no rows, and the placement stage blocks them. The free strip is the

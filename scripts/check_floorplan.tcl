@@ -283,10 +283,11 @@ for {set i 1} {$i < 4} {incr i} {
 set passage_spread [expr {[tcl::mathfunc::max {*}$passages] - [tcl::mathfunc::min {*}$passages]}]
 set flush [expr {abs($capture_left - $core_left) < 0.01 && abs($grid3_right - $core_right) < 0.01}]
 
-# The passages may differ by one site, which the last one takes.
+# The passages are cut on the site grid, and the last one takes what the
+# first two leave, up to two sites more.
 if {$middle_row eq "turned"} {
   set banks_top [lindex [sram_box bank0] 3]
-  set ok [expr {$orients eq {MYR90 R0 R0 MXR90} && $flush && $passage_spread < 0.46 \
+  set ok [expr {$orients eq {MYR90 R0 R0 MXR90} && $flush && $passage_spread < 1.38 \
     && abs([lindex [sram_box bank1] 3] - $banks_top) < 0.01 \
     && min($capture_bottom, $grid3_bottom) > $south_top && max($capture_top, $grid3_top) < $north_bottom}]
   check "middle row (turned)" $ok \
@@ -298,7 +299,7 @@ if {$middle_row eq "turned"} {
 } else {
   set tops [lmap role $order {lindex [sram_box $role] 3}]
   set top_spread [expr {[tcl::mathfunc::max {*}$tops] - [tcl::mathfunc::min {*}$tops]}]
-  set ok [expr {$orients eq {MY R0 R0 MX} && $flush && $passage_spread < 0.46 && $top_spread < 0.01}]
+  set ok [expr {$orients eq {MY R0 R0 MX} && $flush && $passage_spread < 1.38 && $top_spread < 0.01}]
   check "middle row (row)" $ok \
     [format "%s, capture at x = %.2f um, grid3 east edge at %.2f um, tops within %.2f um, passages within %.2f um" \
       [join $orients /] $capture_left $grid3_right $top_spread $passage_spread]
