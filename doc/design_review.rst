@@ -6,7 +6,9 @@ clocking, was reviewed against the requirements before design work began.
 Concrete cases were worked through it step by step and its budgets were
 recomputed. Only faults that could be shown with a failing case were kept,
 and each was fixed in the plan. Rows DR-1 to DR-13 come from that review,
-and rows R2-1 to R2-4 from a second reading of the plan. Any later change of the architecture is reviewed in the same way,
+and rows R2-1 to R2-4 from a second reading of the plan. Rows R3 and R4
+review the second and third floorplans, and rows F-1 to F-5 release 1.0.
+Any later change of the architecture is reviewed in the same way,
 and its findings are added to the table with the run that covers them.
 
 Cases that hold
@@ -70,7 +72,7 @@ Bench runs are named by their ``test`` argument, and the cases of
      - Only distinct peaks are reported. No two reports lie within one
        offset and one lag of each other, whatever their hypotheses (rule of
        R2-4).
-     - ``test=case``, ``case=peaks_straddle``
+     - ``test=case``, ``case=peaks_straddle,carries``
    * - DR-4
      - The spectrum copy writes its last word on port 0 in cycle 513, while
        offset 0 reads port 0 from cycle 512.
@@ -295,3 +297,108 @@ The following cases were worked through the ring and needed no change:
        to grid1.
      - floorplan (grid0's orientation, ``scripts/check_floorplan.tcl``),
        detailed route (no open net)
+
+Review of the third floorplan and of release 1.0
+------------------------------------------------
+
+The ring did not route (run ``groute-39``, global-route overflow 71,059),
+and its netlist was found to be 46% nand2 and 12% inverters. The plan's
+sections on size and floorplan were rewritten: a new netlist of about
+38,000 cells, an outline derived from it, SRAM rows with two logic
+channels, and a trial of two arrangements of the middle row (see
+:doc:`floorplan`). The rewritten plan was reviewed in the same way (rows
+R4-1 and R4-2), and release 1.0 itself gave rows F-1 to F-5.
+
+The following cases were worked through the third floorplan and needed no
+change:
+
+* the schedule, 45,304 cycles a hypothesis, 1,946 under the goal
+* the FFT stages with a six-cycle butterfly and six cycles of drain, and up
+  to 12 cycles from read to write for the fused first inverse stage
+* the half-period SRAM read, about 5.7 ns left after setup and skew
+* the ECO's 25 sample nets in the free strip east of the keep-out, about
+  6 ns for 450 um, and the report outputs with about 6.2 ns left
+* the pins of each edge within their span (27 west, 51 north, 105 east)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 33 20
+
+   * - Row
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - At about 400,000 um2 of cells the 46% rule leaves a core about
+       2,426 um wide, so the middle row's 2,326 um of SRAM leaves about
+       100 um of passages. About 187 signals cross each long edge of the
+       row, against about 164 tracks of met2 and met4 at a derating of 0.5.
+     - high
+     - The butterfly's arithmetic stands north, and firmware's replica
+       writes share the butterfly's write register and wires (commit
+       08c4761). Both arrangements are tried at global route, each with a
+       wire budget of its passages and channel ends. The floorplan check
+       holds a minimum passage width.
+     - runs ``place-50``, ``place-53`` and ``groute-49`` to ``groute-50``
+       (``runs/middle-row-1.rst``); passage rule of
+       ``scripts/check_floorplan.tcl``, seen to fail once
+   * - R4-2
+     - The plan set the static drop limit at 2% of 1.8 V, while the
+       targets stand at ss and 1.60 V, where 2% is 32 mV and each SRAM's
+       6 mW draws 3.75 mA.
+     - medium
+     - The power configuration's corner is ss_100C_1v60, and its feed
+       points come from the third floorplan's grid.
+     - the command's ir check with ``corner = "ss_100C_1v60"``
+       (``signoff/acq.power.toml``)
+   * - F-1
+     - The synthesized netlist had 89,503 cells, 46% of them nand2 and 12%
+       inverters, because its mapping built xor, majority and carry logic
+       from two-input gates. It carried about twice the nets of a mapping
+       into the kit's complex cells, and that wire filled both floorplans.
+     - high
+     - Thirteen mappings were placed on their own outlines. ABC's area
+       script with the adder map and without the quick ABC pass was chosen:
+       44,648 cells, 56,287 nets, 2.857 m of half-perimeter wire. Each
+       multiplier's first stage registers its half products on their own
+       (commit 961d851), which left -0.296 ns at ss after the clock tree.
+     - runs ``place-39`` to ``place-51`` and ``cts-32``
+       (``runs/synthesis-width.rst``)
+   * - F-2
+     - Global placement ran at a fixed density of 0.69 without routability,
+       in a placeable area whose mean fill is 46%, so the logic was packed
+       well above the mean beside the SRAM pins.
+     - high
+     - Placement is routability driven and reads the global route's
+       derating. Its target density, 0.56, is the fill that the channels
+       reach after repair and the tree (see :doc:`floorplan`).
+     - run ``place-50`` (``flow/place.tcl``)
+   * - F-3
+     - The global-route derating (0.15, 0.05, 0.15, 0 on met1 to met4)
+       assumed more met1 than the detailed router realized: 13,079 met1
+       shorts in run ``route-2``, where met1 was packed to 85%.
+     - high
+     - The global route uses the flow's own 0.5 on every layer
+       (``flow/derating.tcl``). A lower figure on a layer needs a detailed
+       route of this block that converged with it, which has not been run.
+     - runs ``groute-49`` and ``groute-50``; open (see
+       ``signoff/pending``)
+   * - F-4
+     - The clock nets lost their non-default rule before the global route,
+       and the routed skew rose from 0.353 ns after the tree to 1.592 ns at
+       ss (run ``route-5``).
+     - medium
+     - The groute stage keeps the tree's rule. Under overflow the router
+       drops it net by net and restarts its iterations each time, so the
+       rule only holds on a route without overflow.
+     - ``scripts/clock_skew.tcl`` on the routed database; open until the
+       route converges
+   * - F-5
+     - Workarounds of the overflowing route stood in the flow: the detailed
+       route stopped after one iteration, and the groute stage removed
+       antenna diodes that landed more than 20 um from their pins.
+     - medium
+     - The detailed route runs to its own iteration limit again, base and
+       ECO. The diode removal stays until a route converges.
+     - ``flow/route.tcl``, ``flow/eco.tcl``; diode removal open

@@ -130,6 +130,35 @@ route-5     sign-off      -14.113     -1,616    -0.423      71,059    73,872  58
 eco-1       ECO           n/r         n/r       n/r         --        (l)     n/r           eco-1
 eco-2       ECO           n/r         n/r       n/r         --        (l)     n/r           eco-1
 eco-3       sign-off      -14.113     -1,616    -0.423      --        73,872  584,984       eco-1
+place-39    placement     -15.851     -3,576    +0.156      not run   --      469,600       synthesis-width
+place-40    placement     -15.946     -3,588    +0.162      not run   --      518,196       synthesis-width
+place-41    placement     -13.666     -3,167    +0.112      not run   --      465,224       synthesis-width
+place-42    placement     -14.742     -3,284    +0.143      not run   --      463,901       synthesis-width
+place-43    placement     -8.311      -1,028    +0.157      not run   --      480,642       synthesis-width
+place-44    placement     -10.731     -1,979    +0.146      not run   --      503,226       synthesis-width
+place-45    placement     -8.189      -971.22   +0.147      not run   --      587,113       synthesis-width
+place-46    placement     -6.437      -1,069    +0.155      not run   --      616,402       synthesis-width
+place-47    placement     -13.123     -4,714    +0.135      not run   --      509,085       synthesis-width
+place-48    placement     -10.833     -2,650    +0.149      not run   --      489,293       synthesis-width
+place-49    placement     -12.668     -4,836    +0.139      not run   --      504,988       synthesis-width
+place-50    placement     -6.071      -393.06   +0.152      not run   --      503,012       synthesis-width
+place-51    placement     -3.882      -275.49   +0.153      not run   --      601,609       synthesis-width
+cts-30      clock tree    -9.125      -2,491    +0.040      not run   --      n/r           middle-row-1
+groute-47   global route  n/r         n/r       n/r         (m)       --      n/r           middle-row-1
+place-52    placement     -16.028     -3,670    +0.166      not run   --      466,354       middle-row-1
+cts-31      clock tree    -8.975      -2,373    +0.043      not run   --      n/r           middle-row-1
+groute-48   global route  n/r         n/r       n/r         (m)       --      n/r           middle-row-1
+place-54    placement     n/r         n/r       n/r         not run   --      n/r           middle-row-1
+cts-32      clock tree    -0.296      -1.47     +0.042      not run   --      531,448       middle-row-1
+groute-49   global route  n/r         n/r       n/r         262,933   --      n/r           middle-row-1
+groute-51   global route  n/r         n/r       n/r         121,991   --      n/r           middle-row-1
+groute-52   global route  n/r         n/r       n/r         142,336   --      n/r           middle-row-1
+place-53    placement     -6.099      -472.57   +0.147      not run   --      503,485       middle-row-1
+cts-33      clock tree    -0.935      -5.31     +0.043      not run   --      n/r           middle-row-1
+groute-50   global route  n/r         n/r       n/r         281,422   --      n/r           middle-row-1
+place-55    placement     -4.135      -316.87   +0.137      not run   --      503,479       middle-row-1
+cts-34      clock tree    -0.159      -0.39     +0.037      not run   --      n/r           middle-row-1
+groute-53   global route  n/r         n/r       n/r         263,723   --      n/r           middle-row-1
 ==========  ============  ==========  ========  ==========  ========  ======  ============  ===================
 
 (a) after ``repair_design`` on the synthesized netlist, with zero wire length.
@@ -153,6 +182,8 @@ eco-3       sign-off      -14.113     -1,616    -0.423      --        73,872  58
 (k) global-route parasitics; the recovery path from the core reset
     synchronizer detours round full tiles.
 (l) 377,467 (``eco-1``) and 377,457 (``eco-2``) by the router's count.
+(m) stopped after 80 minutes and eleven restarts of the router's
+    iterations, with no figure.
 
 ``place-1`` is the first placement of the full netlist (RTL of 24 December
 before the interrupt fix), followed by a global-route estimate.
@@ -196,3 +227,18 @@ parasitics, and TNS is the sum of the setup misses at ss. ``groute-44``,
 ``groute-45`` and ``route-4`` are trials of the antenna repair and the
 detailed route on ``cts-24``'s database at six to eight threads, and
 ``eco-1`` and ``eco-2`` ECO trials on ``route-4``.
+
+``place-39`` onwards are the third floorplan, SRAM rows with two channels,
+at four threads or fewer. ``place-39`` to ``place-51`` are the mapping
+trials, each on its own outline in the row arrangement
+(``runs/synthesis-width.rst``); ``place-39`` to ``place-46`` on the RTL of
+commit 7c4f1d0 and the rest on that of commit 961d851. ``place-52`` is the
+stock script's netlist in the turned arrangement, and ``place-54`` a
+channel partition on it that was not kept. ``place-50`` (row) and
+``place-53`` (turned) carry the chosen netlist through the tree to the
+trial global routes ``groute-49`` and ``groute-50``, which ran without the
+clock nets' non-default rule; ``groute-51`` and ``groute-52`` route
+``cts-32`` with lower derating. ``place-55`` to ``groute-53`` are the
+chosen netlist on the floorplan with no rows in the passages and the
+SRAMs obstructed (``runs/middle-row-1.rst``).
+
