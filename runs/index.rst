@@ -159,6 +159,12 @@ groute-50   global route  n/r         n/r       n/r         281,422   --      n/
 place-55    placement     -4.135      -316.87   +0.137      not run   --      503,479       middle-row-1
 cts-34      clock tree    -0.159      -0.39     +0.037      not run   --      n/r           middle-row-1
 groute-53   global route  n/r         n/r       n/r         263,723   --      n/r           middle-row-1
+place-56    placement     -4.642      -361.58   +0.134      not run   --      506,004       middle-row-1
+cts-35      clock tree    -0.365      -2.13     +0.044      not run   --      n/r           middle-row-1
+groute-54   global route  n/r         n/r       n/r         226,190   --      n/r           middle-row-1
+place-57    placement     -4.091      -329.16   +0.133      not run   --      516,034       middle-row-1
+cts-36      clock tree    -0.103      -0.75     +0.039      not run   --      n/r           middle-row-1
+groute-55   global route  n/r         n/r       n/r         189,275   --      n/r           middle-row-1
 ==========  ============  ==========  ========  ==========  ========  ======  ============  ===================
 
 (a) after ``repair_design`` on the synthesized netlist, with zero wire length.
@@ -240,5 +246,6 @@ trial global routes ``groute-49`` and ``groute-50``, which ran without the
 clock nets' non-default rule; ``groute-51`` and ``groute-52`` route
 ``cts-32`` with lower derating. ``place-55`` to ``groute-53`` are the
 chosen netlist on the floorplan with no rows in the passages and the
-SRAMs obstructed (``runs/middle-row-1.rst``).
+SRAMs obstructed, and ``place-56`` to ``groute-55`` the same at 40% and
+34% utilization (``runs/middle-row-1.rst``).
 

@@ -107,6 +107,32 @@ Even at 0.3, where no detailed route of this block has shown that the
 router realizes the tracks, the overflow stays above 100,000. No lower
 derating was adopted.
 
+Lower utilization
+-----------------
+
+The same netlist was placed in the row arrangement on larger outlines, with
+the floorplan stage's utilization target changed in a scratch copy of
+``flow/floorplan.tcl`` (not committed), and routed globally as above at
+0.5:
+
+==========  ===========  =====================  =========  =========  ========
+Runs        Utilization  Die (um)               Passages   Overflow   Usage
+==========  ===========  =====================  =========  =========  ========
+place-55,   45.84%       2,476.56 x 1,651.04    43.24 um   263,723    122.9%
+groute-53
+place-56,   40.09%       2,521.44 x 1,680.96    57.96 um   226,190    110.0%
+groute-54
+place-57,   33.96%       2,582.64 x 1,721.76    78.66 um   189,275    99.3%
+groute-55
+==========  ===========  =====================  =========  =========  ========
+
+The SRAMs take most of the die, so 12 points of utilization add only 9%
+of die area, and the overflow falls by 28%. At 34% the north channel's
+worst cut still carries 718 nets on 481 tracks and the passages 405 nets
+on 385 (``place-57``). A larger outline alone does not route this
+netlist at the flow's derating. Setup at ss after the tree was -0.365 ns
+and -0.103 ns (``cts-35``, ``cts-36``).
+
 Channel partition
 -----------------
 
@@ -153,5 +179,7 @@ work is:
   south of the middle row, so that only firmware's writes cross it
 * a detailed route of the row arrangement at a lower derating, to learn
   what the router realizes in these channels
-* if those leave overflow, a larger outline or a lower utilization, which
-  is the plan's to decide
+* fewer and shorter wires between the channels in the RTL's structure,
+  since a lower utilization removes only part of the overflow (see
+  `Lower utilization`_); the outline and utilization are the plan's to
+  decide
