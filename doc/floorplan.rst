@@ -2,12 +2,13 @@ Floorplan and power grid
 ========================
 
 ``acq`` is a 3:2 rectangle with its ten SRAMs in three rows. Three SRAMs
-stand along the north edge, three along the south edge, and capture, the
-two FFT banks and grid3 form a middle row between them. The logic stands
-in the two channels between the rows, in the corner east of the north row
-and in the strip above the keep-out. Every SRAM faces a channel with the
-ports that it uses, and a signal between the channels crosses the middle
-row in one of its three passages. The floorplan is built by
+stand along the north edge and three along the south edge. Between them
+the two FFT banks stand side by side, and capture and grid3 are turned
+onto the west and east edges, so that the middle row leaves three
+passages of about 220 um. The logic stands in the two channels between
+the rows, in the passages and in the strip above the keep-out, and the
+corner east of the north row holds the APB side of the bridge alone.
+Every SRAM faces the logic with the ports that it uses. The floorplan is built by
 ``flow/floorplan.tcl``, the power grid by ``flow/pdn.tcl`` and the
 placement by ``flow/place.tcl``, with the sample strip's fence closed by
 ``flow/fences.tcl`` and the clock gates placed by
@@ -15,8 +16,8 @@ placement by ``flow/place.tcl``, with the sample strip's fence closed by
 database to the rules on this page.
 
 The figures below come from the floorplan stage's report
-(``reports/2_floorplan.rpt``) on the chosen netlist (run ``place-50``). The
-scripts derive them again from every new netlist.
+(``reports/2_floorplan.rpt``) on the chosen netlist (run ``place-71``).
+The scripts derive them again from every new netlist.
 
 Outline
 -------
@@ -40,14 +41,14 @@ utilization is nearest 46% is used.
 Quantity                       Value                      Source
 =============================  =========================  =====================
 cells after scan replacement   420,601 um2                netlist
-taps                           15,604 um2                 1.64% of the
+taps                           15,655 um2                 1.64% of the
                                                           placeable area
-placeable area                 951,482 um2                core, halos, keep-out
-utilization                    45.84%                     (cells + taps) /
+placeable area                 954,575 um2                core, halos, keep-out
+utilization                    45.70%                     (cells + taps) /
                                                           placeable area
-die                            2,476.56 x 1,651.04 um     607 rows, 3:2
+die                            2,472.48 x 1,648.32 um     606 rows, 3:2
 core                           (10.12, 10.88) to          die less 10 um, on
-                               (2,466.52, 1,640.16) um    the site grid
+                               (2,462.38, 1,637.44) um    the site grid
 =============================  =========================  =====================
 
 The limits hold no outline goal until the netlist is frozen, and the
@@ -69,39 +70,46 @@ tie-offs are routed.
 Row               SRAMs                           Orientation                Port in use faces
 ================  ==============================  =========================  ===========================
 north             grid0, grid1, grid2, from the   grid0 MY, grid1 and        the north channel (port 0,
-                  core's west edge, 40 um apart   grid2 R0                   bottom edge)
-middle            capture, bank0, bank1, grid3    capture MY, banks R0,      banks: reads (port 1) north,
-                                                  grid3 MX                   writes (port 0) south;
-                                                                             capture south, grid3 north
+                  core's west edge, 40 and 80 um  grid2 R0                   bottom edge)
+                  apart
+middle            bank0, bank1                    R0                         reads (port 1) north, writes
+                                                                             (port 0) south
+west and east     capture, grid3, between the     capture MYR90, grid3       the banks (port 0)
+                  north and south rows            MXR90
 south             spectrum, replica A,            MX                         the south channel (port 0,
                   replica B, from x = 290 um                                 top edge)
 ================  ==============================  =========================  ===========================
 
 grid0 is mirrored so that its control end faces the gap to grid1 and not
-the core's west edge. Capture is mirrored for the same reason and faces
-the first passage with its control end, and every bank's control end faces
-the passage to its west. grid3 is flipped so that its port 0 faces north,
-where the combiner stands.
+the core's west edge, and every bank's control end faces the passage to
+its west. The gap between grid1 and grid2 is 80 um, because it carries the
+report pins down to the north channel beside grid2's control pins. At
+40 um its met2 stood at 103% of the global router's tracks (run
+``groute-60``).
 
 The south row's gaps are 40 um where the core is wide enough for three
-SRAMs from x = 290 um, and shrink evenly otherwise. The middle row is
-flush with the core's west and east edges, and the width that its four
-SRAMs leave is split into three equal passages. Its top edge lies where
-the height between the rows is shared equally between the two channels.
-The top edges of every row lie 0.8 um above a multiple of the global
-router's 6.9 um tiles, because other offsets left the SRAMs' pins in
-overflowing tiles.
+SRAMs from x = 290 um, and shrink evenly otherwise. Capture and grid3 stand
+flush with the core's west and east edges, and the width that they and the
+banks leave is split into three equal passages. The banks' top edges lie
+where the height between the north and south rows is shared equally
+between the two channels. Capture stands centred between the rows, and
+grid3 as low as its halo and the met5 straps allow (47 um above the south
+row), which widens the neck above it, through which the corner east of
+grid2 reaches the north channel, to 61 um. The top edges of the north,
+south and bank rows lie 0.8 um above a multiple of the global router's
+6.9 um tiles, because other offsets left the SRAMs' pins in overflowing
+tiles.
 
 =========  ======  ===========================  ===========================
 SRAM       Orient  Lower left (um)              Upper right (um)
 =========  ======  ===========================  ===========================
 grid0      MY      (10.12, 1,219.56)            (693.22, 1,636.10)
 grid1      R0      (733.22, 1,219.56)           (1,416.32, 1,636.10)
-grid2      R0      (1,456.32, 1,219.56)         (2,139.42, 1,636.10)
-capture    MY      (10.12, 619.26)              (693.22, 1,035.80)
-bank0      R0      (736.46, 638.30)             (1,216.24, 1,035.80)
-bank1      R0      (1,259.48, 638.30)           (1,739.26, 1,035.80)
-grid3      MX      (1,783.42, 619.26)           (2,466.52, 1,035.80)
+grid2      R0      (1,496.32, 1,219.56)         (2,179.42, 1,636.10)
+capture    MYR90   (10.12, 484.52)              (426.66, 1,167.62)
+bank0      R0      (646.08, 638.30)             (1,125.86, 1,035.80)
+bank1      R0      (1,345.28, 638.30)           (1,825.06, 1,035.80)
+grid3      MXR90   (2,045.84, 475.68)           (2,462.38, 1,158.78)
 spectrum   MX      (290.00, 12.06)              (973.10, 428.60)
 replica A  MX      (1,013.10, 12.06)            (1,696.20, 428.60)
 replica B  MX      (1,736.20, 12.06)            (2,419.30, 428.60)
@@ -109,10 +117,11 @@ replica B  MX      (1,736.20, 12.06)            (2,419.30, 428.60)
 
 The rows stop 10 um from each SRAM, half the halo that the utilization
 figure counts, and strips narrower than 14 um are removed, because the
-checkerboard taps cannot reach them. The passages are 43.24 to 44.16 um
-wide, which leaves 23 um of rows between the halos, so those rows are
-removed as well, with the row pieces that reach into a passage's mouth.
-The passages carry wires only.
+checkerboard taps cannot reach them. The passages (219.42 to 220.78 um)
+and the gaps of the north and south rows keep the rows between their
+halos. Without rows, the 80 um gap pushed its 776 cells into the north
+channel, and the overflow rose from 26,938 to 47,888 (runs ``groute-64``
+and ``groute-66``).
 
 The SRAMs' LEFs obstruct 97 to 99% of met1 to met4 and leave slivers,
 which the detailed router used beside their met1 (run ``route-5``). Each
@@ -124,57 +133,72 @@ Middle row arrangements
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``MIDDLE_ROW`` selects one of two arrangements of the middle row for a
-trial, and ``row`` is the default:
+trial, and ``turned`` is the default:
 
-* ``row``: the four SRAMs in one row with three passages, as above
 * ``turned``: capture (MYR90) and grid3 (MXR90) turned at the west and east
   edges between the north and south rows, with their port 0 towards the
-  banks, and the banks in the middle row between them with three passages
-  of about 220 um, which hold rows. The channels' ends beside the turned
-  SRAMs are about 52 and 56 um high, and the corner east of grid2 reaches
-  the logic only through the 52 um between grid2 and grid3.
+  banks, and the banks between them with three passages of about 220 um,
+  as above. The channels' ends beside the turned SRAMs are 47 to 61 um
+  high.
+* ``row``: capture (MY), both banks and grid3 (MX) in one row flush with
+  the core's west and east edges, with three passages of about 43 um that
+  hold no rows and carry wires only. The corner east of grid2 then opens
+  onto the north channel and has no fence.
 
-Both were placed and routed globally on the chosen netlist, and the record
-``runs/middle-row-1.rst`` gives their wire budgets, congestion maps and
-overflow, and the choice.
+Both were placed and routed globally on the chosen netlist. The records
+``runs/middle-row-1.rst`` and ``runs/middle-row-2.rst`` give their wire
+budgets, congestion maps and overflow, and the choice. About 424 nets
+cross the middle row, and the row arrangement's passages carry 336 tracks
+at the platform's derating of 0.2 and 420 with none, so it cannot carry
+them at any derating that the router could realize.
 
 Wire budget
 ~~~~~~~~~~~
 
 ``flow/wire_budget.tcl`` writes the budget into the placement report. A
-net with pins north and south of the middle row's centre passes one of
-the three passages, taken as the one that overlaps the net's span most, or
+net with pins north and south of the banks' centre passes one of the
+three passages, taken as the one that overlaps the net's span most, or
 the nearest one. Along each channel, a net counts at every vertical cut
 that its pins in that channel span, together with the passage that it
 takes. The tracks are those of met2 and met4 across a passage and of met1
-and met3 across a channel, each derated by the global route's 0.5. On the
-placed row arrangement (run ``place-50``):
+and met3 across a channel or a channel's end, each derated by the global
+route's 0.5. On the placed turned arrangement (run ``place-71``), with the
+share of the tracks that the platform's derating of 0.2 leaves beside it:
 
-=========================  ====  ======  =====
-Passage or cut             Nets  Tracks  Share
-=========================  ====  ======  =====
-capture to bank0           100   70      143%
-bank0 to bank1             173   70      247%
-bank1 to grid3             151   72      210%
-north channel, x = 1,835   608   405     150%
-south channel, x = 1,215   522   462     113%
-=========================  ====  ======  =====
+==============================  ====  ======  ==========  ==========
+Passage or cut                  Nets  Tracks  Share, 0.5  Share, 0.2
+==============================  ====  ======  ==========  ==========
+capture to bank0                204   357     57%         36%
+bank0 to bank1                  407   357     114%        71%
+bank1 to grid3                  168   359     47%         29%
+north channel, x = 1,505        584   405     144%        90%
+south channel, x = 1,355        566   462     123%        77%
+south channel's end below       158   123     128%        80%
+capture, x = 425
+==============================  ====  ======  ==========  ==========
 
-424 nets cross the middle row, against the plan's estimate of about 150
+The neck above grid3 is not among the four worst cuts of either channel.
+779 nets cross the middle row, against the plan's estimate of about 150
 after the butterfly's arithmetic stood north and firmware's replica writes
-shared the butterfly's write wires. The placer spreads each unit's logic
-over both channels where its SRAMs face both, and the channels
-themselves carry more wire than the derated tracks hold. The budget of
-this arrangement is not met.
+shared the butterfly's write wires, because the placer spreads each unit's
+logic over the passages and both channels where its SRAMs face both. The
+budget is not met at 0.5, and at 0.2 the north channel's centre is the
+tightest place.
 
 Corner east of grid2
 --------------------
 
-The corner between grid2's halo, the core's north-east corner and the
-north channel (from (2,159.42, 1,199.56) to (2,466.52, 1,640.16) um)
-carries the report pins on its north edge and the APB and scan pins on its
-east edge. It opens onto the north channel over its whole width, so it has
-no fence, and the placer draws the logic of those pins towards them.
+The corner between grid2's halo, the core's north-east corner and grid3's
+halo (from (2,199.42, 1,178.78) to (2,462.38, 1,637.44) um) carries the
+APB and scan pins on its east edge. It reaches the north channel only
+through the neck above grid3, so it is the exclusive fence
+``apb_corner``, which holds the 89 registers that ``apb_pclk`` clocks and
+the cells whose outputs reach only them and the APB pins. Every other cell
+stays out. Without the fence the placer drew the registers and their
+fan-out into the corner, and 397 nets met the neck's 114 tracks at 0.5
+(run ``groute-50``). The fence is closed in the same way as the sample
+strip's (see `Placement`_). In the row arrangement the corner opens onto
+the north channel over its whole width and has no fence.
 
 Sample strip and free strip
 ---------------------------
@@ -214,14 +238,14 @@ south edge carries no pin.
    * - north
      - ``irq``, ``report_valid``, ``report_ready``, ``report_data[0]`` to
        ``report_data[47]``
-     - x 2,159.42 to 2,466.52, the corner east of grid2
+     - x 1,418.32 to 1,494.32, the gap between grid1 and grid2
    * - east
      - ``scan_en``, ``scan_mode``, ``scan_in[0]`` to ``scan_in[7]``,
        ``scan_out[0]`` to ``scan_out[7]``, ``apb_pclk``, ``apb_presetn``,
        ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pready``,
        ``apb_pslverr``, then ``apb_paddr``, ``apb_pwdata`` and
        ``apb_prdata``, each from bit 0
-     - y 1,199.56 to 1,640.16, the corner east of grid2
+     - y 1,178.78 to 1,637.44, the corner east of grid2
 
 Keep-out
 --------
@@ -244,7 +268,7 @@ The supply nets are ``VDD`` and ``VSS``, as the platform names them.
 Layer  Direction    Width    Pitch      Use
 =====  ===========  =======  =========  ===================================
 met1   east-west    0.48 um  2.72 um    rails along the rows
-met4   north-south  1.6 um   27.14 um   straps between the SRAMs, none over
+met4   north-south  1.6 um   54.28 um   straps between the SRAMs, none over
                                         the SRAMs or the keep-out
 met5   east-west    1.6 um   27.2 um    straps at the chip grid's pitch from
                                         the west to the east edge of the
@@ -278,8 +302,11 @@ Static drop
 The straps are fed only at their west and east ends. A strap of length L
 and width W, fed at both ends and loaded evenly with a current I, drops
 I R / 8 at its middle, where R = 0.0285 ohm/sq x L / W on met5. A strap
-across the die (2,476.56 um by 1.6 um) has 44.1 ohm. A met4 strap feeds
-every rail each 27 um, so the rails add little to the drop. The limit is
+across the die (2,472.48 um by 1.6 um) has 44.0 ohm. A met4 strap of each
+net feeds every rail each 54 um, twice the chip grid's pitch, so the rails
+add little to the drop. The wider pitch left the global router 4% more
+resources on met1 to met4 than 27.14 um did (941,198 tile edges in run
+``groute-63`` against 904,810 in ``groute-60``). The limit is
 2% of the rail at the slow corner, 32 mV at 1.60 V, counting 6 mW for
 each SRAM (3.75 mA at 1.60 V). The figure is the static IR check of
 sign-off at ss_100C_1v60, at the power of the sustained workload.
@@ -297,7 +324,8 @@ Placement
 3. Timing-driven and routability-driven global placement at a target
    density of 0.56, with the global route's derating set, so that the
    placer's congestion estimate counts the tracks that the router will
-   use. The placer keeps none of the buffers of its own timing repair.
+   use, and with the density that its routability loop may reach held to
+   0.62. The placer keeps none of the buffers of its own timing repair.
 4. The placement blockages of the keep-out and the free strip.
 5. Every clock gate moved to the centre of the registers that it clocks.
 6. Scan stitching, by location (see `Scan chains`_).
@@ -306,13 +334,19 @@ Placement
 
 The target density is the fill that the channels reach once the stages
 after placement have added their cells, so that no part of a channel
-starts fuller than the mean that it ends at. On the chosen netlist the
-cells and taps fill 45.8% of the placeable area at the floorplan, 52.9%
-after the electrical repair of placement (503,012 um2, run ``place-50``)
-and 55.9% after the clock tree and its timing repair (531,448 um2, run
-``cts-32``). The routability mode then inflates cells where its estimate
-of the route is congested, by 98% on the chosen netlist, which fills every
-channel to the target.
+starts fuller than the mean that it ends at. On the chosen netlist in the
+row arrangement the cells and taps filled 45.8% of the placeable area at
+the floorplan, 52.9% after the electrical repair of placement (503,012
+um2, run ``place-50``) and 55.9% after the clock tree and its timing
+repair (531,448 um2, run ``cts-32``).
+
+The routability loop inflates cells where its estimate of the route is
+congested and raises the density to make room for them. Uncapped, it
+inflated the cells by 83 to 99% and raised the density to 0.89 to 0.97
+(runs ``place-58``, ``place-61`` and ``place-63``), which packed the rest
+of the logic and lengthened the wire by a fifth. Its density is therefore
+held to 0.62, a tenth above the target, and on the chosen netlist the loop
+then keeps no inflation (run ``place-65``).
 
 Legalization (``legalize`` in ``flow/fences.tcl``) runs twice. The
 detailed placer crashes when a tie cell's padding meets a fence, so the
@@ -377,13 +411,22 @@ Global route
 ------------
 
 Signals are routed on met1 to met4 and clock nets on met3 and met4. The
-global route leaves half of each layer's tracks unused, the flow's own
-derating, set in ``flow/derating.tcl`` and read by the placement and the
-groute stages alike. The first two floorplans were routed with 0.15,
-0.05, 0.15 and 0 on met1 to met4, which packed met1 beyond what the
-detailed router realized (13,079 met1 shorts in run ``route-2``). A lower
-figure on a layer stands only where a detailed route of this block has
-converged with it, and none has yet.
+global route leaves half of each layer's tracks unused, set in
+``flow/derating.tcl`` and read by the placement and the groute stages
+alike. The first two floorplans were routed with 0.15, 0.05, 0.15 and 0 on
+met1 to met4, which packed met1 beyond what the detailed router realized
+(13,079 met1 shorts in run ``route-2``). A lower figure on a layer stands
+only where a detailed route of this block has converged with it, and none
+has yet.
+
+At 0.5 no placement of this netlist on this outline routes. The least
+demand that any global route of it has reached is 503,888 tile edges on
+met1 to met4 (run ``groute-64``). At 0.5 the current floorplan leaves
+about 588,000, five eighths of the 941,198 that 0.2 leaves (run
+``groute-63``), so the route would need 86% of every derated track,
+averaged over the whole die, SRAM edges and halos included. The installed flow's sky130hd platform
+derates met1 to met4 by 0.2, and the floorplan's trials are judged there
+(``runs/middle-row-2.rst``).
 
 The clock nets keep the tree's non-default rule through the global
 route. Where the route overflows, the router drops the rule of one

@@ -135,8 +135,11 @@ proc close_fence {group ports} {
 
 proc close_fences {} {
   set block [ord::get_db_block]
-  foreach name {sample_strip} ports {{^sample_}} {
+  foreach name {sample_strip apb_corner} ports {{^sample_} {^apb_}} {
     set group [$block findGroup $name]
+    if {$group eq "NULL" && $name eq "apb_corner"} {
+      continue
+    }
     if {$group eq "NULL"} {
       error "no fence $name"
     }

@@ -128,6 +128,11 @@ set utilization 0.46
 set margin 10.0
 set halo 20.0
 set gap 40.0
+
+# The gap between grid1 and grid2 carries the 51 report pins down to the
+# north channel beside grid2's control pins. At 40 um its met2 stood at 103%
+# of the global router's tracks (groute-60), so it is twice as wide.
+set report_gap 80.0
 set keepout 250.0
 set tap_share 0.0164
 set site [[[ord::get_db] findLib sky130_fd_sc_hd] findSite unithd]
@@ -142,7 +147,7 @@ set south_top [tile_line [expr {$core_bottom + $sram_height}] ceil]
 # Two arrangements of the middle row are built: capture, both banks and
 # grid3 in one row with three passages (row), or capture and grid3 turned
 # at the west and east edges with the banks between them (turned).
-set middle_row row
+set middle_row turned
 if {[info exists ::env(MIDDLE_ROW)]} {
   set middle_row $::env(MIDDLE_ROW)
 }
@@ -159,7 +164,7 @@ proc snap {length} {
 }
 
 proc plan_srams {die_height} {
-  global srams halo gap core_left core_bottom row_height margin south_left south_top
+  global srams halo gap report_gap core_left core_bottom row_height margin south_left south_top
   global sram_width sram_height site_width middle_row north_share
   set die_width [expr {1.5 * $die_height}]
   set core_right [expr {$core_left + $site_width * floor(($die_width - $margin - $core_left) / $site_width)}]
@@ -167,11 +172,12 @@ proc plan_srams {die_height} {
   set north_top [tile_line $core_top floor]
   set plan {}
 
-  # north row, control ends towards the first gap
+  # north row, control ends towards the first gap, the report pins in the
+  # second
   set x $core_left
-  foreach role {grid0 grid1 grid2} orientation {MY R0 R0} {
+  foreach role {grid0 grid1 grid2} orientation {MY R0 R0} after [list $gap $report_gap 0] {
     dict set plan $role [list $x [expr {$north_top - $sram_height}] $orientation]
-    set x [expr {$x + $sram_width + $gap}]
+    set x [expr {$x + $sram_width + $after}]
   }
 
   # south row, port 0 up, with gaps of 40 um where the core is wide enough
@@ -200,9 +206,12 @@ proc plan_srams {die_height} {
     }
     dict set plan grid3 [list [expr {$core_right - $sram_width}] [expr {$middle_top - $sram_height}] MX]
   } else {
+    # grid3 stands as low as its halo and the met5 straps allow, which
+    # widens the neck above it that joins the corner east of grid2 to the
+    # north channel.
     set turned_bottom [expr {($north_top - $sram_height + $south_top - $sram_width) / 2}]
     dict set plan capture [list $core_left [clear_bottom capture MYR90 $turned_bottom] MYR90]
-    dict set plan grid3 [list [expr {$core_right - $sram_height}] [clear_bottom grid3 MXR90 $turned_bottom] MXR90]
+    dict set plan grid3 [list [expr {$core_right - $sram_height}] [clear_bottom grid3 MXR90 [expr {$south_top + 2 * $halo}]] MXR90]
     set passage [snap [expr {($core_right - $core_left - 2 * $sram_height - 2 * $bank_width) / 3}]]
     set x [expr {$core_left + $sram_height + $passage}]
     foreach role {bank0 bank1} {
@@ -424,6 +433,27 @@ foreach port [concat sample_valid [bus sample_data 24]] {
   }
 }
 puts "sample strip: $members registers"
+
+# corner east of grid2
+# In the turned arrangement the corner reaches the north channel only
+# through the neck above grid3, so it holds the APB side of the bridge
+# alone: the registers on apb_pclk and the logic between them and the east
+# pins. Every other cell stays out, since the placer drew the registers and
+# their fan-out into the corner and about 400 nets then met the neck's 114
+# tracks (groute-50).
+set corner_box [list [expr {[lindex [box_of grid2] 2] + $halo}] [expr {[lindex [box_of grid2] 1] - $halo}] $core_right $core_top]
+if {$middle_row eq "turned"} {
+  lset corner_box 1 [expr {min([lindex $corner_box 1], [lindex [box_of grid3] 3] + $halo)}]
+  set corner_group [fence_um apb_corner $corner_box]
+  set members 0
+  foreach iterm [[[$block findBTerm apb_pclk] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+      $corner_group addInst [$iterm getInst]
+      incr members
+    }
+  }
+  puts "corner east of grid2: $members registers"
+}
 close_fences
 
 # pins
@@ -441,14 +471,13 @@ proc place_edge_pins {pins edge from to} {
   }
 }
 
-# The sample bus, clock and reset enter the sample strip, and the report
-# and the APB and scan pins stand on the north and east edges of the corner
-# east of grid2.
-set corner_box [list [expr {[lindex [box_of grid2] 2] + $halo}] [expr {[lindex [box_of grid2] 1] - $halo}] $core_right $core_top]
+# The sample bus, clock and reset enter the sample strip, the report pins
+# stand in the gap between grid1 and grid2, and the APB and scan pins on the
+# east edge of the corner east of grid2.
 place_edge_pins [concat core_clk core_rst_n sample_valid [bus sample_data 24]] \
   west [lindex $sample_box 1] [lindex $sample_box 3]
 place_edge_pins [concat irq report_valid report_ready [bus report_data 48]] \
-  north [lindex $corner_box 0] $core_right
+  north [expr {[lindex [box_of grid1] 2] + 2}] [expr {[lindex [box_of grid2] 0] - 2}]
 place_edge_pins [concat scan_en scan_mode [bus scan_in 8] [bus scan_out 8] \
   apb_pclk apb_presetn apb_psel apb_penable apb_pwrite apb_pready apb_pslverr \
   [bus apb_paddr 16] [bus apb_pwdata 32] [bus apb_prdata 32]] \

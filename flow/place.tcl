@@ -22,10 +22,15 @@ close_fences
 # global route's derating. Its target density is the fill that the
 # channels reach after repair and the clock tree, so that no part of a
 # channel starts fuller than the mean that it ends at.
+# Uncapped, the routability loop inflated the cells by 83 to 99% and raised
+# the density to 0.89 to 0.97, which packed the rest of the logic and
+# lengthened the wire by a fifth. Its density is held to 0.62, a tenth above
+# the target.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 source flow/derating.tcl
 set density 0.56
-global_placement -timing_driven -routability_driven -density $density -keep_resize_below_overflow 0
+global_placement -timing_driven -routability_driven -density $density -keep_resize_below_overflow 0 \
+  -routability_max_density 0.62
 
 # The keep-out and the strip east of it up to the spectrum SRAM's halo are
 # blocked only now. The placer counts a placement blockage's area against

@@ -220,7 +220,7 @@ proc sram_box {role} {
   return [box_um $block [[sram $block $role] getBBox]]
 }
 
-proc check_row {roles orientations gap edge reference} {
+proc check_row {roles orientations gaps edge reference} {
   global block
   set boxes {}
   set ok 1
@@ -230,9 +230,11 @@ proc check_row {roles orientations gap edge reference} {
     }
     lappend boxes [sram_box $role]
   }
+  set spacings {}
   for {set i 1} {$i < [llength $boxes]} {incr i} {
     set spacing [expr {[lindex $boxes $i 0] - [lindex $boxes $i-1 2]}]
-    if {abs($spacing - $gap) > 0.01 || abs([lindex $boxes $i 3] - [lindex $boxes 0 3]) > 0.01} {
+    lappend spacings [format %.2f $spacing]
+    if {abs($spacing - [lindex $gaps $i-1]) > 0.01 || abs([lindex $boxes $i 3] - [lindex $boxes 0 3]) > 0.01} {
       set ok 0
     }
   }
@@ -244,15 +246,16 @@ proc check_row {roles orientations gap edge reference} {
     set ok 0
   }
   check "row [join $roles {, }]" $ok \
-    [format "%s, %.2f um gaps, %.2f um from the %s edge of the core" [join $orientations /] $gap $offset $edge]
+    [format "%s, gaps of %s um for %s, %.2f um from the %s edge of the core" [join $orientations /] [join $spacings " and "] \
+      [join [lmap gap $gaps {format %.2f $gap}] " and "] $offset $edge]
 }
 
 # The south row's gaps shrink below 40 um when the core is too narrow for
 # three SRAMs from x = 290 um.
 set sram_width [expr {[lindex [sram_box spectrum] 2] - [lindex [sram_box spectrum] 0]}]
 set south_gap [expr {min(40.0, ($core_right - 290 - 3 * $sram_width) / 2)}]
-check_row {grid0 grid1 grid2} {MY R0 R0} 40 north $core_top
-check_row {spectrum replica_a replica_b} {MX MX MX} $south_gap south $core_bottom
+check_row {grid0 grid1 grid2} {MY R0 R0} {40 80} north $core_top
+check_row {spectrum replica_a replica_b} {MX MX MX} [list $south_gap $south_gap] south $core_bottom
 check "grid0 flush west" [expr {abs([lindex [sram_box grid0] 0] - $core_left) < 0.01}] \
   [format "x = %.2f um" [lindex [sram_box grid0] 0]]
 check "south row start" [expr {abs([lindex [sram_box spectrum] 0] - 290) < 0.01}] \
@@ -347,37 +350,35 @@ if {$middle_row eq "turned"} {
     [format "capture %.2f below, %.2f above, grid3 %.2f below, %.2f above, at least 38 um" {*}$ends]
 }
 
-# sample strip
-# The strip above the keep-out, west of the spectrum SRAM's halo, holds the
-# sample input registers and the cells that feed them alone.
-set strip_right [expr {[lindex [sram_box spectrum] 0] - 20}]
-set strip_box [list $core_left 250 $strip_right [lindex [sram_box spectrum] 3]]
-set region [$block findRegion sample_strip]
-set others [lsearch -all -inline -not [lmap other [$block getRegions] {$other getName}] sample_strip]
-if {$region eq "NULL"} {
-  check "fence sample_strip" 0 "missing"
-} else {
+# fences
+# Taps, fill and antenna diodes carry no logic. A diode stands beside the
+# gate that it protects, so on a routed layout some stand in a fence.
+proc check_fence {name wanted} {
+  global block
+  set region [$block findRegion $name]
+  if {$region eq "NULL"} {
+    check "fence $name" 0 "missing"
+    return {}
+  }
   set boundaries [$region getBoundaries]
   set fence [box_um $block [lindex $boundaries 0]]
   set exact [expr {[llength $boundaries] == 1}]
-  foreach value $fence wanted $strip_box {
-    if {abs($value - $wanted) > 0.005} {
+  foreach value $fence target $wanted {
+    if {abs($value - $target) > 0.005} {
       set exact 0
     }
   }
-  set members 0
+  set members {}
   set strangers {}
   set outside 0
-  # Taps, fill and antenna diodes carry no logic. A diode stands beside the
-  # gate that it protects, so on a routed layout some stand in a fence.
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isCore] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL} || [string match *tap* [$master getName]]} {
       continue
     }
     set inside [overlaps [box_um $block [$inst getBBox]] $fence]
-    if {[$inst getGroup] ne "NULL" && [[$inst getGroup] getName] eq "sample_strip"} {
-      incr members
+    if {[$inst getGroup] ne "NULL" && [[$inst getGroup] getName] eq $name} {
+      lappend members $inst
       if {!$inside} {
         incr outside
       }
@@ -385,9 +386,55 @@ if {$region eq "NULL"} {
       lappend strangers [$inst getName]
     }
   }
-  check "fence sample_strip" [expr {$exact && [llength $others] == 0 && $members > 0 && [llength $strangers] == 0 && $outside == 0}] \
-    [format "%.2f %.2f %.2f %.2f um, %d cells of the fence, %d of them outside, %d other cells inside %s, other fences: %s" \
-      {*}$fence $members $outside [llength $strangers] [lrange $strangers 0 4] [expr {$others eq {} ? {none} : $others}]]
+  check "fence $name" [expr {$exact && [llength $members] > 0 && [llength $strangers] == 0 && $outside == 0}] \
+    [format "%.2f %.2f %.2f %.2f um, %d cells of the fence, %d of them outside, %d other cells inside %s" \
+      {*}$fence [llength $members] $outside [llength $strangers] [lrange $strangers 0 4]]
+  return $members
+}
+
+# sample strip
+# The strip above the keep-out, west of the spectrum SRAM's halo, holds the
+# sample input registers and the cells that feed them alone.
+set strip_right [expr {[lindex [sram_box spectrum] 0] - 20}]
+set strip_box [list $core_left 250 $strip_right [lindex [sram_box spectrum] 3]]
+check_fence sample_strip $strip_box
+
+# corner east of grid2
+# In the turned arrangement the corner holds the APB side of the bridge
+# alone: every register that apb_pclk clocks, through its tree, and no
+# register on another clock.
+set known_fences [expr {$middle_row eq "turned" ? {sample_strip apb_corner} : {sample_strip}}]
+set others [lmap region [$block getRegions] {expr {[$region getName] in $known_fences ? [continue] : [$region getName]}}]
+check "no other fences" [expr {[llength $others] == 0}] "[expr {$others eq {} ? {none} : $others}] besides $known_fences"
+if {$middle_row eq "turned"} {
+  set corner_box [list [expr {[lindex [sram_box grid2] 2] + 20}] \
+    [expr {min([lindex [sram_box grid2] 1] - 20, [lindex [sram_box grid3] 3] + 20)}] $core_right $core_top]
+  set members [check_fence apb_corner $corner_box]
+  set apb_registers {}
+  set nets [list [[$block findBTerm apb_pclk] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential]} {
+        lappend apb_registers $inst
+      } elseif {[regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf)} [$master getName]]} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  set missing [llength [lmap inst $apb_registers {expr {$inst in $members ? [continue] : $inst}}]]
+  set foreign [lmap inst $members {expr {[[$inst getMaster] isSequential] && $inst ni $apb_registers ? [$inst getName] : [continue]}}]
+  check "corner registers" [expr {[llength $apb_registers] > 0 && $missing == 0 && [llength $foreign] == 0}] \
+    "[llength $apb_registers] registers on apb_pclk, $missing of them outside the corner fence, [llength $foreign] other registers in it [lrange $foreign 0 4]"
 }
 
 # free strip
@@ -469,15 +516,22 @@ for {set i 1} {$i < 4} {incr i} {
 }
 
 # pins
-# The sample bus, clock and reset enter the sample strip from the west, and
-# the report, APB and scan pins stand on the north and east edges of the
-# corner east of grid2. In the ECO revision the sample bus enters from the
-# south edge between the keep-out and the spectrum SRAM.
+# The sample bus, clock and reset enter the sample strip from the west, the
+# report pins stand on the north edge in the gap between grid1 and grid2,
+# and the APB and scan pins on the east edge of the corner east of grid2,
+# which in the turned arrangement reaches down to grid3's halo. In the ECO
+# revision the sample bus enters from the south edge between the keep-out
+# and the spectrum SRAM.
 set sample_bottom [lindex $strip_box 1]
 set sample_top [lindex $strip_box 3]
 set spectrum_left [lindex [sram_box spectrum] 0]
 set corner_left [expr {[lindex [sram_box grid2] 2] + 20}]
 set corner_bottom [expr {[lindex [sram_box grid2] 1] - 20}]
+if {$middle_row eq "turned"} {
+  set corner_bottom [expr {min($corner_bottom, [lindex [sram_box grid3] 3] + 20)}]
+}
+set report_left [lindex [sram_box grid1] 2]
+set report_right [lindex [sram_box grid2] 0]
 set misplaced {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -507,7 +561,7 @@ foreach bterm [$block getBTerms] {
   } elseif {[regexp {^(core_clk|core_rst_n|sample_)} $name]} {
     set ok [expr {$edge eq "west" && $y1 >= $sample_bottom && $y2 <= $sample_top}]
   } elseif {[regexp {^(report_|irq)} $name]} {
-    set ok [expr {$edge eq "north" && $x1 >= $corner_left && $x2 <= $core_right}]
+    set ok [expr {$edge eq "north" && $x1 >= $report_left && $x2 <= $report_right}]
   } elseif {[regexp {^(apb_|scan_)} $name]} {
     set ok [expr {$edge eq "east" && $y1 >= $corner_bottom && $y2 <= $core_top}]
   } else {
