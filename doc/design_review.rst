@@ -339,9 +339,13 @@ change:
        writes share the butterfly's write register and wires (commit
        08c4761). Both arrangements are tried at global route, each with a
        wire budget of its passages and channel ends. The floorplan check
-       holds a minimum passage width.
+       holds a minimum passage width. The turned arrangement is adopted,
+       since the row's passages cannot carry the 424 crossing nets at any
+       derating that the router could realize, and its corner holds the
+       APB side of the bridge alone.
      - runs ``place-50``, ``place-53`` and ``groute-49`` to ``groute-50``
-       (``runs/middle-row-1.rst``); passage rule of
+       (``runs/middle-row-1.rst``), ``place-58`` to ``groute-70``
+       (``runs/middle-row-2.rst``); passage and corner rules of
        ``scripts/check_floorplan.tcl``, seen to fail once
    * - R4-2
      - The plan set the static drop limit at 2% of 1.8 V, while the
@@ -372,8 +376,10 @@ change:
      - high
      - Placement is routability driven and reads the global route's
        derating. Its target density, 0.56, is the fill that the channels
-       reach after repair and the tree (see :doc:`floorplan`).
-     - run ``place-50`` (``flow/place.tcl``)
+       reach after repair and the tree (see :doc:`floorplan`). The
+       routability loop's density is held to 0.62, since uncapped it
+       packed the logic to 0.89 to 0.97.
+     - runs ``place-50`` and ``place-65`` (``flow/place.tcl``)
    * - F-3
      - The global-route derating (0.15, 0.05, 0.15, 0 on met1 to met4)
        assumed more met1 than the detailed router realized: 13,079 met1

@@ -165,6 +165,44 @@ groute-54   global route  n/r         n/r       n/r         226,190   --      n/
 place-57    placement     -4.091      -329.16   +0.133      not run   --      516,034       middle-row-1
 cts-36      clock tree    -0.103      -0.75     +0.039      not run   --      n/r           middle-row-1
 groute-55   global route  n/r         n/r       n/r         189,275   --      n/r           middle-row-1
+groute-56   global route  n/r         n/r       n/r         48,472    --      n/r           middle-row-2
+groute-57   global route  n/r         n/r       n/r         102,975   --      n/r           middle-row-2
+groute-58   global route  n/r         n/r       n/r         65,828    --      n/r           middle-row-2
+place-58    placement     -5.662      -653.86   +0.154      not run   --      501,490       middle-row-2
+cts-37      clock tree    -0.193      -0.75     +0.040      not run   --      n/r           middle-row-2
+groute-59   global route  n/r         n/r       n/r         120,954   --      n/r           middle-row-2
+place-59    placement     n/r         n/r       n/r         not run   --      n/r           middle-row-2
+place-60    placement     -3.791      -614.40   +0.153      not run   --      490,210       middle-row-2
+cts-38      clock tree    -0.062      -0.08     +0.036      not run   --      n/r           middle-row-2
+groute-60   global route  n/r         n/r       n/r         44,070    --      n/r           middle-row-2
+groute-61   global route  n/r         n/r       n/r         101,226   --      n/r           middle-row-2
+groute-62   global route  n/r         n/r       n/r         289,979   --      n/r           middle-row-2
+place-61    placement     -4.284      -1,070.74 +0.157      not run   --      502,349       middle-row-2
+place-62    placement     n/r         n/r       n/r         not run   --      n/r           middle-row-2
+place-63    placement     -5.361      -329.95   +0.155      not run   --      501,791       middle-row-2
+cts-39      clock tree    -0.172      -0.80     +0.039      not run   --      n/r           middle-row-2
+groute-63   global route  n/r         n/r       n/r         70,763    --      n/r           middle-row-2
+place-64    placement     n/r         n/r       n/r         not run   --      n/r           middle-row-2
+place-65    placement     -4.310      -236.01   +0.155      not run   --      489,293       middle-row-2
+cts-40      clock tree    -0.030      -0.05     +0.049      not run   --      n/r           middle-row-2
+groute-64   global route  n/r         n/r       n/r         26,938    --      n/r           middle-row-2
+place-66    placement     -5.444      -304.61   +0.163      not run   --      497,124       middle-row-2
+cts-41      clock tree    -0.019      -0.04     +0.042      not run   --      n/r           middle-row-2
+groute-65   global route  n/r         n/r       n/r         49,806    --      n/r           middle-row-2
+place-67    placement     -4.164      -251.24   +0.155      not run   --      490,359       middle-row-2
+cts-42      clock tree    -0.170      -0.23     +0.029      not run   --      n/r           middle-row-2
+groute-66   global route  n/r         n/r       n/r         47,888    --      n/r           middle-row-2
+place-68    placement     -4.445      -332.53   +0.155      not run   --      491,299       middle-row-2
+cts-43      clock tree    -0.206      -0.53     +0.052      not run   --      n/r           middle-row-2
+groute-67   global route  n/r         n/r       n/r         47,817    --      n/r           middle-row-2
+place-69    placement     -4.164      -251.24   +0.155      not run   --      490,359       middle-row-2
+place-70    placement     -4.180      -454.63   +0.154      not run   --      493,686       middle-row-2
+cts-44      clock tree    -0.104      -0.21     +0.036      not run   --      n/r           middle-row-2
+groute-68   global route  n/r         n/r       n/r         98,033    --      n/r           middle-row-2
+place-71    placement     -4.310      -236.01   +0.155      not run   --      489,293       middle-row-2
+cts-45      clock tree    -0.030      -0.05     +0.049      not run   --      n/r           middle-row-2
+groute-69   global route  n/r         n/r       n/r         26,938    --      n/r           middle-row-2
+groute-70   global route  n/r         n/r       n/r         246,381   --      n/r           middle-row-2
 ==========  ============  ==========  ========  ==========  ========  ======  ============  ===================
 
 (a) after ``repair_design`` on the synthesized netlist, with zero wire length.
@@ -248,4 +286,14 @@ clock nets' non-default rule; ``groute-51`` and ``groute-52`` route
 chosen netlist on the floorplan with no rows in the passages and the
 SRAMs obstructed, and ``place-56`` to ``groute-55`` the same at 40% and
 34% utilization (``runs/middle-row-1.rst``).
+
+``groute-56`` to ``place-71`` are trial global routes at the sky130hd
+platform's derating of 0.2 and placements of the turned arrangement
+(``runs/middle-row-2.rst``), at four to seven threads. ``groute-56`` to
+``groute-58`` route ``cts-34`` and ``cts-33`` again, ``groute-61`` and
+``groute-62`` route ``cts-38`` at 0.3 and 0.5, and ``groute-70`` routes
+``cts-45`` at 0.5. ``place-59`` (the row arrangement with a fenced corner)
+stopped in the placement check with a range error, ``place-62`` was
+stopped, ``place-64`` stopped with signal 11 in the detailed placer, and
+``place-61`` and ``place-69`` were not carried on.
 
