@@ -341,10 +341,11 @@ change:
        wire budget of its passages and channel ends. The floorplan check
        holds a minimum passage width. The turned arrangement is adopted,
        since the row's passages cannot carry the 424 crossing nets at any
-       derating that the router could realize, and its corner holds the
-       APB side of the bridge alone.
+       derating that the router could realize, its corner holds the APB
+       side of the bridge alone, and the passage between the banks takes
+       120 um from each outer one.
      - runs ``place-50``, ``place-53`` and ``groute-49`` to ``groute-50``
-       (``runs/middle-row-1.rst``), ``place-58`` to ``groute-70``
+       (``runs/middle-row-1.rst``), ``place-58`` to ``groute-77``
        (``runs/middle-row-2.rst``); passage and corner rules of
        ``scripts/check_floorplan.tcl``, seen to fail once
    * - R4-2

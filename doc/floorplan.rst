@@ -5,7 +5,8 @@ Floorplan and power grid
 stand along the north edge and three along the south edge. Between them
 the two FFT banks stand side by side, and capture and grid3 are turned
 onto the west and east edges, so that the middle row leaves three
-passages of about 220 um. The logic stands in the two channels between
+passages, about 100 um wide beside the turned SRAMs and 459 um wide
+between the banks. The logic stands in the two channels between
 the rows, in the passages and in the strip above the keep-out, and the
 corner east of the north row holds the APB side of the bridge alone.
 Every SRAM faces the logic with the ports that it uses. The floorplan is built by
@@ -16,7 +17,7 @@ placement by ``flow/place.tcl``, with the sample strip's fence closed by
 database to the rules on this page.
 
 The figures below come from the floorplan stage's report
-(``reports/2_floorplan.rpt``) on the chosen netlist (run ``place-71``).
+(``reports/2_floorplan.rpt``) on the chosen netlist (run ``place-74``).
 The scripts derive them again from every new netlist.
 
 Outline
@@ -89,8 +90,13 @@ report pins down to the north channel beside grid2's control pins. At
 
 The south row's gaps are 40 um where the core is wide enough for three
 SRAMs from x = 290 um, and shrink evenly otherwise. Capture and grid3 stand
-flush with the core's west and east edges, and the width that they and the
-banks leave is split into three equal passages. The banks' top edges lie
+flush with the core's west and east edges. Of the width that they and the
+banks leave, a third less a spread of 120 um goes to each outer passage
+and the rest to the passage between the banks, where the butterfly, the
+spectral multiplier's writes and the combiner gather. With three equal
+passages the global route overflowed round bank1 by 26,938 at 0.2, and
+with the spread by 2,311 (runs ``groute-69`` and ``groute-73``,
+``runs/middle-row-2.rst``). The banks' top edges lie
 where the height between the north and south rows is shared equally
 between the two channels. Capture stands centred between the rows, and
 grid3 as low as its halo and the met5 straps allow (47 um above the south
@@ -107,8 +113,8 @@ grid0      MY      (10.12, 1,219.56)            (693.22, 1,636.10)
 grid1      R0      (733.22, 1,219.56)           (1,416.32, 1,636.10)
 grid2      R0      (1,496.32, 1,219.56)         (2,179.42, 1,636.10)
 capture    MYR90   (10.12, 484.52)              (426.66, 1,167.62)
-bank0      R0      (646.08, 638.30)             (1,125.86, 1,035.80)
-bank1      R0      (1,345.28, 638.30)           (1,825.06, 1,035.80)
+bank0      R0      (526.48, 638.30)             (1,006.26, 1,035.80)
+bank1      R0      (1,464.88, 638.30)           (1,944.66, 1,035.80)
 grid3      MXR90   (2,045.84, 475.68)           (2,462.38, 1,158.78)
 spectrum   MX      (290.00, 12.06)              (973.10, 428.60)
 replica A  MX      (1,013.10, 12.06)            (1,696.20, 428.60)
@@ -117,9 +123,9 @@ replica B  MX      (1,736.20, 12.06)            (2,419.30, 428.60)
 
 The rows stop 10 um from each SRAM, half the halo that the utilization
 figure counts, and strips narrower than 14 um are removed, because the
-checkerboard taps cannot reach them. The passages (219.42 to 220.78 um)
-and the gaps of the north and south rows keep the rows between their
-halos. Without rows, the 80 um gap pushed its 776 cells into the north
+checkerboard taps cannot reach them. The passages (99.82, 458.62 and
+101.18 um) and the gaps of the north and south rows keep the rows between
+their halos. Without rows, the 80 um gap pushed its 776 cells into the north
 channel, and the overflow rose from 26,938 to 47,888 (runs ``groute-64``
 and ``groute-66``).
 
@@ -137,9 +143,8 @@ trial, and ``turned`` is the default:
 
 * ``turned``: capture (MYR90) and grid3 (MXR90) turned at the west and east
   edges between the north and south rows, with their port 0 towards the
-  banks, and the banks between them with three passages of about 220 um,
-  as above. The channels' ends beside the turned SRAMs are 47 to 61 um
-  high.
+  banks, and the banks between them with three passages, as above. The
+  channels' ends beside the turned SRAMs are 47 to 61 um high.
 * ``row``: capture (MY), both banks and grid3 (MX) in one row flush with
   the core's west and east edges, with three passages of about 43 um that
   hold no rows and carry wires only. The corner east of grid2 then opens
@@ -162,23 +167,22 @@ the nearest one. Along each channel, a net counts at every vertical cut
 that its pins in that channel span, together with the passage that it
 takes. The tracks are those of met2 and met4 across a passage and of met1
 and met3 across a channel or a channel's end, each derated by the global
-route's 0.5. On the placed turned arrangement (run ``place-71``), with the
+route's 0.5. On the placed turned arrangement (run ``place-74``), with the
 share of the tracks that the platform's derating of 0.2 leaves beside it:
 
 ==============================  ====  ======  ==========  ==========
 Passage or cut                  Nets  Tracks  Share, 0.5  Share, 0.2
 ==============================  ====  ======  ==========  ==========
-capture to bank0                204   357     57%         36%
-bank0 to bank1                  407   357     114%        71%
-bank1 to grid3                  168   359     47%         29%
-north channel, x = 1,505        584   405     144%        90%
-south channel, x = 1,355        566   462     123%        77%
-south channel's end below       158   123     128%        80%
-capture, x = 425
+capture to bank0                56    162     35%         22%
+bank0 to bank1                  562   747     75%         47%
+bank1 to grid3                  85    164     52%         32%
+north channel, x = 1,675        509   405     126%        79%
+south channel, x = 1,465        508   462     110%        69%
 ==============================  ====  ======  ==========  ==========
 
-The neck above grid3 is not among the four worst cuts of either channel.
-779 nets cross the middle row, against the plan's estimate of about 150
+Neither the neck above grid3 nor the channels' ends are among the four
+worst cuts of either channel. 703 nets cross the middle row, against the
+plan's estimate of about 150
 after the butterfly's arithmetic stood north and firmware's replica writes
 shared the butterfly's write wires, because the placer spreads each unit's
 logic over the passages and both channels where its SRAMs face both. The
@@ -419,12 +423,11 @@ met1 to met4, which packed met1 beyond what the detailed router realized
 only where a detailed route of this block has converged with it, and none
 has yet.
 
-At 0.5 no placement of this netlist on this outline routes. The least
-demand that any global route of it has reached is 503,888 tile edges on
-met1 to met4 (run ``groute-64``). At 0.5 the current floorplan leaves
-about 588,000, five eighths of the 941,198 that 0.2 leaves (run
-``groute-63``), so the route would need 86% of every derated track,
-averaged over the whole die, SRAM edges and halos included. The installed flow's sky130hd platform
+The least demand that any global route of this netlist has reached is
+422,124 tile edges on met1 to met4, at 0.2 (run ``groute-73``). The same
+floorplan leaves 582,307 at 0.5 (run ``groute-75``), so even that demand
+takes 72% of every derated track, averaged over the whole die, SRAM edges
+and halos included, and at 0.5 the route overflows by 210,522. The installed flow's sky130hd platform
 derates met1 to met4 by 0.2, and the floorplan's trials are judged there
 (``runs/middle-row-2.rst``).
 

@@ -129,6 +129,13 @@ set margin 10.0
 set halo 20.0
 set gap 40.0
 
+# The turned arrangement's passage between the banks takes this much from
+# each outer passage, since the butterfly, the spectral multiplier's writes
+# and the combiner gather round both banks. It took the overflow at 0.2
+# from 26,938 to 2,311 (groute-69, groute-73), and 40, 80 and 160 um did
+# less.
+set bank_spread 120.0
+
 # The gap between grid1 and grid2 carries the 51 report pins down to the
 # north channel beside grid2's control pins. At 40 um its met2 stood at 103%
 # of the global router's tracks (groute-60), so it is twice as wide.
@@ -164,7 +171,7 @@ proc snap {length} {
 }
 
 proc plan_srams {die_height} {
-  global srams halo gap report_gap core_left core_bottom row_height margin south_left south_top
+  global srams halo gap report_gap bank_spread core_left core_bottom row_height margin south_left south_top
   global sram_width sram_height site_width middle_row north_share
   set die_width [expr {1.5 * $die_height}]
   set core_right [expr {$core_left + $site_width * floor(($die_width - $margin - $core_left) / $site_width)}]
@@ -212,11 +219,13 @@ proc plan_srams {die_height} {
     set turned_bottom [expr {($north_top - $sram_height + $south_top - $sram_width) / 2}]
     dict set plan capture [list $core_left [clear_bottom capture MYR90 $turned_bottom] MYR90]
     dict set plan grid3 [list [expr {$core_right - $sram_height}] [clear_bottom grid3 MXR90 [expr {$south_top + 2 * $halo}]] MXR90]
-    set passage [snap [expr {($core_right - $core_left - 2 * $sram_height - 2 * $bank_width) / 3}]]
+    set even [snap [expr {($core_right - $core_left - 2 * $sram_height - 2 * $bank_width) / 3}]]
+    set spread [snap $bank_spread]
+    set passage [expr {$even - $spread}]
     set x [expr {$core_left + $sram_height + $passage}]
-    foreach role {bank0 bank1} {
+    foreach role {bank0 bank1} after [list [expr {$even + 2 * $spread}] 0] {
       dict set plan $role [list $x [expr {$middle_top - $bank_height}] R0]
-      set x [expr {$x + $bank_width + $passage}]
+      set x [expr {$x + $bank_width + $after}]
     }
   }
   if {$passage < 0} {

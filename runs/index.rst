@@ -203,6 +203,25 @@ place-71    placement     -4.310      -236.01   +0.155      not run   --      48
 cts-45      clock tree    -0.030      -0.05     +0.049      not run   --      n/r           middle-row-2
 groute-69   global route  n/r         n/r       n/r         26,938    --      n/r           middle-row-2
 groute-70   global route  n/r         n/r       n/r         246,381   --      n/r           middle-row-2
+place-72    placement     -4.124      -218.50   +0.154      not run   --      489,314       middle-row-2
+cts-46      clock tree    -0.250      -0.70     +0.038      not run   --      n/r           middle-row-2
+groute-71   global route  n/r         n/r       n/r         8,533     --      n/r           middle-row-2
+place-73    placement     -3.742      -217.21   +0.133      not run   --      487,371       middle-row-2
+cts-47      clock tree    -0.207      -0.64     +0.035      not run   --      n/r           middle-row-2
+groute-72   global route  n/r         n/r       n/r         7,134     --      n/r           middle-row-2
+place-74    placement     -4.198      -358.74   +0.156      not run   --      487,324       middle-row-2
+cts-48      clock tree    -0.073      -0.09     +0.048      not run   --      n/r           middle-row-2
+groute-73   global route  n/r         n/r       n/r         2,311     --      n/r           middle-row-2
+groute-75   global route  n/r         n/r       n/r         210,522   --      n/r           middle-row-2
+place-75    placement     -3.706      -357.69   +0.139      not run   --      487,884       middle-row-2
+cts-49      clock tree    -0.136      -0.28     +0.041      not run   --      n/r           middle-row-2
+groute-74   global route  n/r         n/r       n/r         6,364     --      n/r           middle-row-2
+place-76    placement     -3.466      -423.51   +0.155      not run   --      487,508       middle-row-2
+cts-50      clock tree    -0.045      -0.15     +0.043      not run   --      n/r           middle-row-2
+groute-76   global route  n/r         n/r       n/r         5,120     --      n/r           middle-row-2
+place-77    placement     -3.396      -189.85   +0.155      not run   --      489,150       middle-row-2
+cts-51      clock tree    -0.072      -0.11     +0.038      not run   --      n/r           middle-row-2
+groute-77   global route  n/r         n/r       n/r         3,231     --      n/r           middle-row-2
 ==========  ============  ==========  ========  ==========  ========  ======  ============  ===================
 
 (a) after ``repair_design`` on the synthesized netlist, with zero wire length.
@@ -287,12 +306,12 @@ chosen netlist on the floorplan with no rows in the passages and the
 SRAMs obstructed, and ``place-56`` to ``groute-55`` the same at 40% and
 34% utilization (``runs/middle-row-1.rst``).
 
-``groute-56`` to ``place-71`` are trial global routes at the sky130hd
+``groute-56`` to ``groute-77`` are trial global routes at the sky130hd
 platform's derating of 0.2 and placements of the turned arrangement
 (``runs/middle-row-2.rst``), at four to seven threads. ``groute-56`` to
 ``groute-58`` route ``cts-34`` and ``cts-33`` again, ``groute-61`` and
-``groute-62`` route ``cts-38`` at 0.3 and 0.5, and ``groute-70`` routes
-``cts-45`` at 0.5. ``place-59`` (the row arrangement with a fenced corner)
+``groute-62`` route ``cts-38`` at 0.3 and 0.5, ``groute-70`` routes
+``cts-45`` and ``groute-75`` routes ``cts-48`` at 0.5. ``place-59`` (the row arrangement with a fenced corner)
 stopped in the placement check with a range error, ``place-62`` was
 stopped, ``place-64`` stopped with signal 11 in the detailed placer, and
 ``place-61`` and ``place-69`` were not carried on.

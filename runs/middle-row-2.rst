@@ -2,14 +2,13 @@ Middle row: the turned arrangement at the platform's derating
 =============================================================
 
 The trials of ``runs/middle-row-1.rst`` left both arrangements of the
-middle row far over their tracks at a derating of 0.5. The global router's
-own totals show that no placement of this netlist on this outline can
-route at 0.5. In ``groute-53`` the derated resources of met1 to met4 were
-563,782 tile edges against a demand of 692,735. The least demand that any
-route of this record reached is 503,888 (``groute-64``, at 0.2, with less
-detour). The same floorplan leaves about 588,000 at 0.5, five eighths of
-its 941,198 at 0.2, so even that demand needs 86% of every derated track,
-averaged over the whole die, SRAMs' edges and halos included.
+middle row far over their tracks at a derating of 0.5. In ``groute-53``
+the derated resources of met1 to met4 were 563,782 tile edges against a
+demand of 692,735. The least demand that any route of this record
+reached is 422,124 (``groute-73``, at 0.2, with little detour). Its
+floorplan leaves 582,307 at 0.5 (``groute-75``), so even that demand takes
+72% of every derated track, averaged over the whole die, SRAMs' edges and
+halos included, and at 0.5 it overflows by 210,522.
 
 The sky130hd platform of the installed flow derates met1 to met4 by 0.2
 (its ``FASTROUTE_TCL``), and 0.5 is the flow's default only for a platform
@@ -110,44 +109,95 @@ tighter of the two. The rows in the gaps stay. Neither a taller north
 channel (``place-68``) nor the report pins in the first gap
 (``place-70``) helped on that floorplan, and neither was carried over.
 
+Passages of unequal width
+-------------------------
+
+In ``groute-69`` (``place-71``, the changes of ``place-65`` in the flow
+as committed) the tiles over 100% lay round bank1: in the north channel
+from x = 1,200 to 1,800 um and in the gap between grid1 and grid2, in the
+passage between the banks, and in the south channel from x = 1,000 to
+1,400 um, with their overflow spilled over grid2 and replica A, where the
+SRAMs leave no tracks. Of the tiles outside the SRAMs, 17% stood over 100%
+in the middle third of the die and 2 to 4% in the west and east thirds.
+The outer passages carried 204 and 168 nets and the one between the banks
+407. The butterfly, the spectral multiplier's writes and the combiner
+gather round both banks, so the passage between them was widened at the
+outer ones' expense, by a spread S taken from each:
+
+=========  =======================  =========  =======  ==========  =========
+Runs       Passages (um)            Wire (m)   Setup,   Overflow    Usage
+                                               tree     at 0.2
+=========  =======================  =========  =======  ==========  =========
+place-71,  219.42, 219.42, 220.78   2.340      -0.030   26,938      53.5%
+groute-69
+place-72,  179.86, 298.54, 181.22   2.287      -0.250   8,533       48.2%
+groute-71  (S = 40)
+place-73,  139.84, 378.58, 141.20   2.246      -0.207   7,134       47.1%
+groute-72  (S = 80)
+place-74,  99.82, 458.62, 101.18    2.237      -0.073   2,311       44.7%
+groute-73  (S = 120)
+place-75,  as place-73, north       2.247      -0.136   6,364       46.7%
+groute-74  channel 204 um, south
+           189 um
+place-76,  59.80, 538.66, 61.16     2.257      -0.045   5,120       46.1%
+groute-76  (S = 160)
+place-77,  as place-74, north       2.252      -0.072   3,231       45.4%
+groute-77  channel 204 um, south
+           189 um
+=========  =======================  =========  =======  ==========  =========
+
+With S = 120 the outer passages carry 56 and 85 nets (35% and 52% of
+their tracks at 0.5) and the middle one 562 (75%). The channels' worst
+cuts fall to 509 nets in the north channel and 508 in the south one, and
+the overflow that is left lies in the north channel above bank1's west end
+and the report gap (x = 1,400 to 1,600 um) and in the south channel below
+it. A taller north channel took 11% off at S = 80 (``place-75``) but
+added 40% at S = 120 (``place-77``), and S = 160 more than doubled the
+overflow (``place-76``). Of the spreads tried, 120 um is the best.
+
 Choice
 ------
 
-The turned arrangement is adopted with the changes of ``place-65``: the
-corner fence down to grid3's halo, grid3 lowered, the report pins in an
-80 um gap between grid1 and grid2 that keeps its rows, met4 straps at
-54.28 um and the routability loop held to a density of 0.62. The flow as
-committed repeats ``place-65`` exactly (``place-71``, ``cts-45``) and
-routes globally with 26,938 overflow at 0.2 (``groute-69``) and 246,381
-at 0.5 (``groute-70``, against 263,723 for the row arrangement in
-``groute-53``). ``scripts/check_floorplan.tcl`` passes all 26 of its
-checks on ``place-71``. Its new rules were seen to fail on bad input:
-the north row's gap widths on ``place-60`` (gaps of 40.00 and 40.00 um for
-40.00 and 80.00), and the corner's fence and registers on a copy of
-``place-65`` with one register of the fence swapped for one of
-``u_regs``.
+The turned arrangement is adopted with the changes of ``place-65`` and a
+spread of 120 um (``place-74``): the corner fence down to grid3's halo,
+grid3 lowered, the report pins in an 80 um gap between grid1 and grid2
+that keeps its rows, met4 straps at 54.28 um, the routability loop held to
+a density of 0.62, and passages of 99.82, 458.62 and 101.18 um. The flow
+as committed builds the same floorplan as ``place-74``, and its placement
+repeats exactly at a fixed netlist and flow (``place-69``, ``place-71``).
+It routes globally with 2,311 overflow at 0.2 (``groute-73``) and 210,522
+at 0.5 (``groute-75``), and stands at -0.073 ns of setup at ss and
++0.048 ns of hold at ff after the tree (``cts-48``).
+``scripts/check_floorplan.tcl`` passes on ``place-74``. Its new rules
+were seen to fail on bad input: the north row's gap widths on
+``place-60`` (gaps of 40.00 and 40.00 um for 40.00 and 80.00), the
+passages' spread on ``place-71`` (the middle one 0.00 um wider for
+358.80), and the corner's fence and registers on a copy of ``place-65``
+with one register of the fence swapped for one of ``u_regs``.
 
 .. image:: groute-69.png
    :width: 480
 
-Congestion at 0.2 (``groute-69``), tiles shaded by the router's usage
-over capacity, SRAMs in blue. The tiles over 100% lie round bank1: in the
-north channel from x = 1,200 to 1,800 um and in the gap between grid1 and
-grid2, in the passage between the banks, and in the south channel from
-x = 1,000 to 1,400 um, with their overflow spilled over grid2 and replica
-A, where the SRAMs leave no tracks. Of the tiles outside the SRAMs, 17%
-stand over 100% in the middle third of the die and 2 to 4% in the west
-and east thirds. At 0.2 the north channel's worst cut carries 584 nets on
-648 tracks (``place-71``).
+Congestion at 0.2 with equal passages (``groute-69``), tiles shaded by
+the router's usage over capacity, SRAMs in blue.
+
+.. image:: groute-73.png
+   :width: 480
+
+Congestion at 0.2 with a spread of 120 um (``groute-73``). The overflow
+that is left sits round the west end of bank1, below the report gap.
 
 .. image:: groute-70.png
    :width: 480
 
-The same tree at 0.5 (``groute-70``).
+Equal passages at 0.5 (``groute-70``). At 0.5 they overflow by 246,381,
+against 263,723 for the row arrangement (``groute-53``).
 
 Not run
 -------
 
 No detailed route ran, since no global route reached zero overflow, and
 no trial ran the groute stage with the clock nets' rule or its antenna
-repair. Each figure is one placement at four to seven threads.
+repair. Each figure is one placement at four to seven threads, and
+``place-69`` and ``place-71`` showed that a placement repeats exactly. The
+spreads were tried only on this netlist and outline.

@@ -287,17 +287,24 @@ set passage_spread [expr {[tcl::mathfunc::max {*}$passages] - [tcl::mathfunc::mi
 set flush [expr {abs($capture_left - $core_left) < 0.01 && abs($grid3_right - $core_right) < 0.01}]
 
 # The passages are cut on the site grid, and the last one takes what the
-# first two leave, up to two sites more.
+# first two leave, up to two sites more. In the turned arrangement the
+# passage between the banks takes the floorplan's spread, on the site
+# grid, from each of the outer two.
+set bank_spread 120.0
 if {$middle_row eq "turned"} {
   set banks_top [lindex [sram_box bank0] 3]
-  set ok [expr {$orients eq {MYR90 R0 R0 MXR90} && $flush && $passage_spread < 1.38 \
+  set outer_spread [expr {abs([lindex $passages 2] - [lindex $passages 0])}]
+  set middle_excess [expr {[lindex $passages 1] - [lindex $passages 0]}]
+  set wanted_excess [expr {3 * 0.46 * floor($bank_spread / 0.46)}]
+  set ok [expr {$orients eq {MYR90 R0 R0 MXR90} && $flush && $outer_spread < 1.38 \
+    && abs($middle_excess - $wanted_excess) < 0.01 \
     && abs([lindex [sram_box bank1] 3] - $banks_top) < 0.01 \
     && min($capture_bottom, $grid3_bottom) > $south_top && max($capture_top, $grid3_top) < $north_bottom}]
   check "middle row (turned)" $ok \
-    [format "%s, capture at x = %.2f um, grid3 east edge at %.2f um, between the rows from %.2f to %.2f um, banks' tops at %.2f um, passages within %.2f um" \
+    [format "%s, capture at x = %.2f um, grid3 east edge at %.2f um, between the rows from %.2f to %.2f um, banks' tops at %.2f um, outer passages within %.2f um, the middle one %.2f um wider for %.2f" \
       [join $orients /] $capture_left $grid3_right [expr {min($capture_bottom, $grid3_bottom)}] \
-      [expr {max($capture_top, $grid3_top)}] $banks_top $passage_spread]
-  set minimum_passage 180
+      [expr {max($capture_top, $grid3_top)}] $banks_top $outer_spread $middle_excess $wanted_excess]
+  set minimum_passage 80
   set middle_roles {bank0 bank1}
 } else {
   set tops [lmap role $order {lindex [sram_box $role] 3}]
