@@ -6,12 +6,12 @@ stand along the north edge and three along the south edge. Between them
 the two FFT banks stand side by side, and capture and grid3 are turned
 onto the west and east edges, so that the middle row leaves three
 passages, about 100 um wide beside the turned SRAMs and 459 um wide
-between the banks. The logic stands in the two channels between
-the rows, in the passages and in the strip above the keep-out, and the
-corner east of the north row holds the APB side of the bridge alone.
-Every SRAM faces the logic with the ports that it uses. The floorplan is built by
+between the banks. The logic stands in the two channels between the rows,
+in the passages and in the strip above the keep-out, and the corner east
+of the north row holds the APB side of the bridge alone. Every SRAM faces
+the logic with the ports that it uses. The floorplan is built by
 ``flow/floorplan.tcl``, the power grid by ``flow/pdn.tcl`` and the
-placement by ``flow/place.tcl``, with the sample strip's fence closed by
+placement by ``flow/place.tcl``, with the fences closed by
 ``flow/fences.tcl`` and the clock gates placed by
 ``flow/clock_gates.tcl``. ``scripts/check_floorplan.tcl`` holds the placed
 database to the rules on this page.

@@ -167,7 +167,10 @@ as committed builds the same floorplan as ``place-74``, and its placement
 repeats exactly at a fixed netlist and flow (``place-69``, ``place-71``).
 It routes globally with 2,311 overflow at 0.2 (``groute-73``) and 210,522
 at 0.5 (``groute-75``), and stands at -0.073 ns of setup at ss and
-+0.048 ns of hold at ff after the tree (``cts-48``).
++0.048 ns of hold at ff after the tree (``cts-48``). With 60 of the
+router's extra iterations in place of 20, the same tree overflows by 724
+at 0.2 (``groute-78``, 14.6 minutes), so the router was still removing
+overflow when the groute stage's limit stopped it.
 ``scripts/check_floorplan.tcl`` passes on ``place-74``. Its new rules
 were seen to fail on bad input: the north row's gap widths on
 ``place-60`` (gaps of 40.00 and 40.00 um for 40.00 and 80.00), the
