@@ -223,6 +223,7 @@ place-77    placement     -3.396      -189.85   +0.155      not run   --      48
 cts-51      clock tree    -0.072      -0.11     +0.038      not run   --      n/r           middle-row-2
 groute-77   global route  n/r         n/r       n/r         3,231     --      n/r           middle-row-2
 groute-78   global route  n/r         n/r       n/r         724       --      n/r           middle-row-2
+groute-79   global route  n/r         n/r       n/r         707       --      n/r           middle-row-2
 ==========  ============  ==========  ========  ==========  ========  ======  ============  ===================
 
 (a) after ``repair_design`` on the synthesized netlist, with zero wire length.
@@ -307,13 +308,14 @@ chosen netlist on the floorplan with no rows in the passages and the
 SRAMs obstructed, and ``place-56`` to ``groute-55`` the same at 40% and
 34% utilization (``runs/middle-row-1.rst``).
 
-``groute-56`` to ``groute-78`` are trial global routes at the sky130hd
+``groute-56`` to ``groute-79`` are trial global routes at the sky130hd
 platform's derating of 0.2 and placements of the turned arrangement
 (``runs/middle-row-2.rst``), at four to seven threads. ``groute-56`` to
 ``groute-58`` route ``cts-34`` and ``cts-33`` again, ``groute-61`` and
 ``groute-62`` route ``cts-38`` at 0.3 and 0.5, ``groute-70`` routes
 ``cts-45`` and ``groute-75`` routes ``cts-48`` at 0.5, and ``groute-78``
-routes ``cts-48`` at 0.2 with 60 extra iterations of the router. ``place-59`` (the row arrangement with a fenced corner)
+and ``groute-79`` route ``cts-48`` at 0.2 with up to 60 and 150 extra
+iterations of the router. ``place-59`` (the row arrangement with a fenced corner)
 stopped in the placement check with a range error, ``place-62`` was
 stopped, ``place-64`` stopped with signal 11 in the detailed placer, and
 ``place-61`` and ``place-69`` were not carried on.

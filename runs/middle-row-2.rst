@@ -169,8 +169,14 @@ It routes globally with 2,311 overflow at 0.2 (``groute-73``) and 210,522
 at 0.5 (``groute-75``), and stands at -0.073 ns of setup at ss and
 +0.048 ns of hold at ff after the tree (``cts-48``). With 60 of the
 router's extra iterations in place of 20, the same tree overflows by 724
-at 0.2 (``groute-78``, 14.6 minutes), so the router was still removing
-overflow when the groute stage's limit stopped it.
+at 0.2 (``groute-78``, 14.6 minutes). Allowed 150, the router stopped
+after 64 with 707 left:
+
+.. code-block:: text
+
+   [WARNING GRT-0230] Congestion iterations cannot increase overflow, reached the maximum number of times the total overflow can be increased.
+
+So more iterations alone do not remove the rest (``groute-79``).
 ``scripts/check_floorplan.tcl`` passes on ``place-74``. Its new rules
 were seen to fail on bad input: the north row's gap widths on
 ``place-60`` (gaps of 40.00 and 40.00 um for 40.00 and 80.00), the
@@ -203,4 +209,7 @@ No detailed route ran, since no global route reached zero overflow, and
 no trial ran the groute stage with the clock nets' rule or its antenna
 repair. Each figure is one placement at four to seven threads, and
 ``place-69`` and ``place-71`` showed that a placement repeats exactly. The
-spreads were tried only on this netlist and outline.
+spreads were tried only on this netlist and outline. The placement stage
+of ``place-61`` stopped at its last report line with ``invalid command
+name "ir/4_place.rpt"`` after it had written its database. The same
+script ran clean in every other trial, and the cause is not known.
