@@ -76,7 +76,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb $(BUILD)/3_pdn.stamp
 	mkdir -p $(LOGS)
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/3_pdn.log
 
-$(BUILD)/4_place.stamp: flow/place.tcl flow/clock_gates.tcl flow/scan.tcl flow/derating.tcl flow/wire_budget.tcl $(STAGE_COMMON) FORCE
+$(BUILD)/4_place.stamp: flow/place.tcl flow/tables.tcl flow/clock_gates.tcl flow/scan.tcl flow/derating.tcl flow/wire_budget.tcl $(STAGE_COMMON) FORCE
 	@$(STAMP) $(OPENROAD_SETTINGS)
 
 $(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb $(BUILD)/4_place.stamp

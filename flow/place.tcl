@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/fences.tcl
 source flow/clock_gates.tcl
+source flow/tables.tcl
 load_design $build_dir/3_pdn.odb
 
 # taps
@@ -26,14 +27,24 @@ close_fences
 # the density to 0.89 to 0.97, which packed the rest of the logic and
 # lengthened the wire by a fifth. Its density is held to 0.62, a tenth above
 # the target.
+# The buffers and sizes of the timing-driven placer's last repair, at an
+# overflow of 0.19, are kept, and it spreads them with the rest. That pass
+# inserts about 2,700 buffers on this netlist (19,342 on the netlist of
+# ring-1, which is why they were once dropped). Dropped, the same buffers
+# came back in the repair after placement and stood where the long nets
+# leave the SRAMs and the passages, at up to 0.91 fill in a 40 um bin
+# (place-82); kept, no bin passed 0.74, the wire fell from 2.293 to 2.173 m
+# and the worst slack at ss from -3.579 to -0.950 ns (place-83).
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 source flow/derating.tcl
 dict for {layer derating} $placement_derating {
   set_global_routing_layer_adjustment $layer $derating
 }
 set density 0.56
-global_placement -timing_driven -routability_driven -density $density -keep_resize_below_overflow 0 \
+set table_masters [widen_table_cells]
+global_placement -timing_driven -routability_driven -density $density -keep_resize_below_overflow 0.2 \
   -routability_max_density 0.62
+restore_table_cells $table_masters
 
 # The keep-out and the strip east of it up to the spectrum SRAM's halo are
 # blocked only now. The placer counts a placement blockage's area against
