@@ -108,6 +108,21 @@ proc met5_clear {bands bottom} {
   return 1
 }
 
+# the lowest bottom edge at or above the one given whose top edge lies on
+# the tile offset and that clears the straps
+proc clear_tile_bottom {role orientation bottom height} {
+  global tile
+  set bands [turned_bands $role $orientation]
+  for {set k 0} {$k < 100} {incr k} {
+    set top [expr {[tile_line [expr {$bottom + $height}] ceil] + $k * $tile}]
+    set y [expr {round(($top - $height) * 1000) / 1000.0}]
+    if {[met5_clear $bands $y]} {
+      return $y
+    }
+  }
+  error "no position on the tile offset clears the met5 straps for $role"
+}
+
 proc clear_bottom {role orientation bottom} {
   set bands [turned_bands $role $orientation]
   set step 0.01
@@ -218,10 +233,16 @@ proc plan_srams {die_height} {
   } else {
     # grid3 stands as low as its halo and the met5 straps allow, which
     # widens the neck above it that joins the corner east of grid2 to the
-    # north channel.
+    # north channel, with its top edge on the tile offset like the other
+    # SRAMs': the tie-offs of its second port leave by pins on that edge.
+    # 1.02 um lower, their pins' tile row lay under the SRAM's obstruction,
+    # and the router took them through the SRAM (14 of the 20 tiles over
+    # capacity in groute-102).
     set turned_bottom [expr {($north_top - $sram_height + $south_top - $sram_width) / 2}]
     dict set plan capture [list $core_left [clear_bottom capture MYR90 $turned_bottom] MYR90]
-    dict set plan grid3 [list [expr {$core_right - $sram_height}] [clear_bottom grid3 MXR90 [expr {$south_top + 2 * $halo}]] MXR90]
+    set grid3_bottom [clear_bottom grid3 MXR90 [expr {$south_top + 2 * $halo}]]
+    dict set plan grid3 [list [expr {$core_right - $sram_height}] \
+      [clear_tile_bottom grid3 MXR90 $grid3_bottom $sram_width] MXR90]
     set even [snap [expr {($core_right - $core_left - 2 * $sram_height - 2 * $bank_width) / 3}]]
     set spread [snap $bank_spread]
     set passage [expr {$even - $spread}]
