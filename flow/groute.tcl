@@ -19,11 +19,13 @@ global_route -allow_congestion -verbose -congestion_iterations 60 \
 # then stops with DPL-0036 and leaves its last diodes where they were
 # inserted. Those are legalized with the flow's longer reach, and a diode
 # that had to move more than 20 um from its pin is removed again, since it
-# protects nothing there. The repair then starts again on what is left, up
-# to three times; in groute-103 it had stopped in its second iteration with
-# 246 nets over the ratio. The detailed route's antenna check shows what
-# remains.
-proc antenna_fallback {message} {
+# protects nothing there. The repair's later iterations are lost, and the
+# detailed route's antenna check shows what remains. Starting the repair
+# again after the fallback (trial groute-104) took the nets over the ratio
+# from 246 to 34 in three more rounds, but put up to 88 diodes on one net
+# and left detours in the incremental reroute that cost 62 ns of setup at
+# ss, so the repair runs once.
+if {[catch {repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion} message]} {
   puts "antenna repair stopped: $message"
   set block [ord::get_db_block]
   set reach [expr {20 * [$block getDbUnitsPerMicron]}]
@@ -49,16 +51,6 @@ proc antenna_fallback {message} {
   }
   puts "antenna repair: $removed diodes removed, more than 20 um from their pins"
   global_route -end_incremental -allow_congestion
-}
-
-set round 1
-while {[catch {repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion} message]} {
-  antenna_fallback $message
-  if {[incr round] > 4} {
-    puts "antenna repair: stopped after four rounds"
-    break
-  }
-  puts "antenna repair: round $round"
 }
 global_connect
 check_placement -verbose
