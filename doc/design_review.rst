@@ -375,21 +375,28 @@ change:
        in a placeable area whose mean fill is 46%, so the logic was packed
        well above the mean beside the SRAM pins.
      - high
-     - Placement is routability driven and reads the global route's
-       derating. Its target density, 0.56, is the fill that the channels
-       reach after repair and the tree (see :doc:`floorplan`). The
-       routability loop's density is held to 0.62, since uncapped it
-       packed the logic to 0.89 to 0.97.
-     - runs ``place-50`` and ``place-65`` (``flow/place.tcl``)
+     - Placement is routability driven. Its target density, 0.56, is the
+       fill that the channels reach after repair and the tree (see
+       :doc:`floorplan`). The routability loop's density is held to 0.62,
+       since uncapped it packed the logic to 0.89 to 0.97. The placer keeps
+       its own repair's buffers and spreads them, and the sine tables take
+       twice their width while it runs, which took the fullest 40 um bin
+       after placement from 0.91 to 0.76.
+     - runs ``place-50``, ``place-65`` and ``place-82`` to ``place-86``
+       (``flow/place.tcl``, ``runs/route-8.rst``)
    * - F-3
      - The global-route derating (0.15, 0.05, 0.15, 0 on met1 to met4)
        assumed more met1 than the detailed router realized: 13,079 met1
        shorts in run ``route-2``, where met1 was packed to 85%.
      - high
-     - The global route uses the flow's own 0.5 on every layer
-       (``flow/derating.tcl``). A lower figure on a layer needs a detailed
-       route of this block that converged with it, which has not been run.
-     - runs ``groute-49`` and ``groute-50``; open (see
+     - At the flow's own 0.5 on every layer the third floorplan overflows
+       by 210,522 (run ``groute-75``). The global route takes 0.2, 0.2,
+       0.1 and 0.1 (``flow/derating.tcl``), with no overflow since grid3's
+       move (run ``groute-107``). The detailed route with these figures
+       came down to 253 violations after 13 iterations and stalled there
+       (run ``route-10``); none has reached zero.
+     - runs ``groute-80`` to ``groute-89`` (``runs/route-6.rst``),
+       ``route-9`` and ``route-10`` (``runs/route-8.rst``); open (see
        ``signoff/pending``)
    * - F-4
      - The clock nets lost their non-default rule before the global route,
@@ -398,7 +405,9 @@ change:
      - medium
      - The groute stage keeps the tree's rule. Under overflow the router
        drops it net by net and restarts its iterations each time, so the
-       rule only holds on a route without overflow.
+       rule only holds on a route without overflow. Since the route has
+       none, every clock net keeps it (run ``groute-107``). Skew after the
+       tree is 0.405 ns at ss and 0.206 ns at ff (run ``cts-60``).
      - ``scripts/clock_skew.tcl`` on the routed database; open until the
        route converges
    * - F-5
@@ -407,5 +416,8 @@ change:
        antenna diodes that landed more than 20 um from their pins.
      - medium
      - The detailed route runs to its own iteration limit again, base and
-       ECO. The diode removal stays until a route converges.
+       ECO. The diode removal stays: on the adopted floorplan the antenna
+       repair's own legalization still fails on 10 diodes (run
+       ``groute-107``), and starting the repair again after it left
+       detours (run ``groute-104``).
      - ``flow/route.tcl``, ``flow/eco.tcl``; diode removal open

@@ -17,7 +17,7 @@ placement by ``flow/place.tcl``, with the fences closed by
 database to the rules on this page.
 
 The figures below come from the floorplan stage's report
-(``reports/2_floorplan.rpt``) on the chosen netlist (run ``place-78``).
+(``reports/2_floorplan.rpt``) on the chosen netlist (run ``place-86``).
 The scripts derive them again from every new netlist.
 
 Outline
@@ -99,16 +99,20 @@ with the spread by 2,311 (runs ``groute-69`` and ``groute-73``,
 ``runs/middle-row-2.rst``). The banks' top edges lie
 where the height between the north and south rows is shared equally
 between the two channels. Capture stands centred between the rows, and
-grid3 as low as its halo and the met5 straps allow (47 um above the south
-row), which widens the neck above it, through which the corner east of
-grid2 reaches the north channel, to 61 um. The top edges of the north,
-south and bank rows lie 0.6 um above a multiple of the global router's
-6.9 um tiles. The SRAMs' LEFs obstruct met1 to met4 up to 0.62 um inside
+grid3 as low as its halo and the met5 straps allow with its top edge on
+the tiles as below (48.30 um above the south row), which widens the neck
+above it, through which the corner east of grid2 reaches the north
+channel, to 59.56 um. The top edges of the north, south and bank rows and
+of grid3 lie 0.6 um above a multiple of the global router's 6.9 um
+tiles. The SRAMs' LEFs obstruct met1 to met4 up to 0.62 um inside
 their top and bottom edges, so the obstruction then stays out of the tile
 row that holds the pins of a top edge. At 0.8 um it reached 0.18 um into
 that row, where the router counted at most one track upwards from each
 pin's tile, and those tiles overflowed (runs ``groute-84`` and
-``groute-94``, ``runs/route-6.rst``).
+``groute-94``, ``runs/route-6.rst``). grid3's top edge holds the pins of
+its second port's tie-offs: 1.02 um lower, 6.48 um above a tile line, the
+router took those nets through the SRAM, in 16 of the 20 tiles that
+overflowed in ``groute-102`` (``runs/route-8.rst``).
 
 =========  ======  ===========================  ===========================
 SRAM       Orient  Lower left (um)              Upper right (um)
@@ -119,7 +123,7 @@ grid2      R0      (1,496.32, 1,219.36)         (2,179.42, 1,635.90)
 capture    MYR90   (10.12, 484.52)              (426.66, 1,167.62)
 bank0      R0      (526.48, 638.10)             (1,006.26, 1,035.60)
 bank1      R0      (1,464.88, 638.10)           (1,944.66, 1,035.60)
-grid3      MXR90   (2,045.84, 475.68)           (2,462.38, 1,158.78)
+grid3      MXR90   (2,045.84, 476.70)           (2,462.38, 1,159.80)
 spectrum   MX      (290.00, 11.86)              (973.10, 428.40)
 replica A  MX      (1,013.10, 11.86)            (1,696.20, 428.40)
 replica B  MX      (1,736.20, 11.86)            (2,419.30, 428.40)
@@ -148,7 +152,7 @@ trial, and ``turned`` is the default:
 * ``turned``: capture (MYR90) and grid3 (MXR90) turned at the west and east
   edges between the north and south rows, with their port 0 towards the
   banks, and the banks between them with three passages, as above. The
-  channels' ends beside the turned SRAMs are 47 to 61 um high.
+  channels' ends beside the turned SRAMs are 48 to 60 um high.
 * ``row``: capture (MY), both banks and grid3 (MX) in one row flush with
   the core's west and east edges, with three passages of about 43 um that
   hold no rows and carry wires only. The corner east of grid2 then opens
@@ -172,22 +176,26 @@ that its pins in that channel span, together with the passage that it
 takes. The tracks are those of met2 and met4 across a passage and of met1
 and met3 across a channel or a channel's end, each derated by the global
 route's figure for its layer (0.2 on met1 and met2, 0.1 on met3 and met4,
-see `Global route`_). On the placed turned arrangement (run ``place-78``):
+see `Global route`_). On the placed turned arrangement (run ``place-86``):
 
 ==============================  ====  ======  =====
 Passage or cut                  Nets  Tracks  Share
 ==============================  ====  ======  =====
-capture to bank0                51    271     19%
-bank0 to bank1                  575   1,246   46%
-bank1 to grid3                  91    274     33%
-north channel, x = 1,545        543   675     80%
-south channel, x = 1,475        487   770     63%
+capture to bank0                62    271     23%
+bank0 to bank1                  541   1,246   43%
+bank1 to grid3                  64    274     23%
+north channel, x = 985          534   675     79%
+south channel, x = 2,065        129   177     73%
 ==============================  ====  ======  =====
 
-Neither the neck above grid3 nor the channels' ends are among the four
-worst cuts of either channel. At the flow's derating of 0.5 on every
-layer the same cuts stood at 35%, 75%, 52%, 126% and 110% of their tracks
-(run ``place-74``). 703 nets crossed the middle row there, against the
+The north channel's worst cut lies above bank0's east end, where the
+FFT's twiddle tables stand, and the south channel's four worst cuts lie
+in its east end, 48 um high under grid3. In ``place-78``, before the tables were
+spread and the placer kept its buffers, the passages carried 51, 575 and
+91 nets, and the worst cuts stood at 80% of the north channel's tracks
+(x = 1,545) and 63% of the south channel's (x = 1,475). At the flow's
+derating of 0.5 on every layer the passages and worst cuts of run
+``place-74`` stood at 35%, 75%, 52%, 126% and 110% of their tracks. 703 nets crossed the middle row there, against the
 plan's estimate of about 150 after the butterfly's arithmetic stood north
 and firmware's replica writes shared the butterfly's write wires, because
 the placer spreads each unit's logic over the passages and both channels
@@ -335,7 +343,18 @@ Placement
    the placer's congestion estimate, and with the density that its
    routability loop may reach held to 0.62. With the global route's lower
    derating the loop still saw 47% of its tiles over capacity and gave
-   the same placement (``runs/route-6.rst``). The placer keeps none of the buffers of its own timing repair.
+   the same placement (``runs/route-6.rst``). The placer keeps the
+   buffers and sizes of its own timing repair's last pass, at an overflow
+   of 0.19 (2,671 buffers), and spreads them with the rest; dropped, the
+   same buffers came back in the electrical repair after placement and
+   raised bins at the SRAMs' pins and the passages' ends to 0.91 of their
+   area in cells (run ``place-82``). For this step only, every cell of the
+   four sine tables (``flow/tables.tcl``, 2,304 cells in the fan-in of the
+   phasors' output registers) takes the narrowest drive of its function
+   that is at least twice as wide, so that the tables spread over about
+   twice their area, since the global placer reads no padding of single
+   cells. Their pins stood at twice the block's mean density per bin and
+   held most of the detailed route's violations (``runs/route-8.rst``).
 4. The placement blockages of the keep-out and the free strip.
 5. Every clock gate moved to the centre of the registers that it clocks.
 6. Scan stitching, by location (see `Scan chains`_).
@@ -440,30 +459,43 @@ that the sign-off command's closing notes give for other sky130hd blocks
 ``groute-80`` and ``groute-81``). With met1 and met2 at 0.2, met3 and met4
 at 0.1 left the least (``runs/route-6.rst``). A derating below 0.5
 stands on a layer only where a detailed route of this block converged
-with it; ``runs/route-6.rst`` gives the detailed route that ran with these
-figures and how far it came.
+with it. The detailed routes that ran with these figures came down to a
+few hundred violations and have not yet converged (``runs/route-6.rst``,
+``runs/route-8.rst``), so these figures stand as an open item in
+``signoff/pending``.
 
 The clock nets keep the tree's non-default rule through the global
 route. Where the route overflows, the router drops the rule of one
-congested clock net at a time and starts its iterations again. In run
-``groute-95`` it dropped the rule of ``clknet_1_1_0_core_clk_regs``, one
-of the two nets below the root of the registers' tree, and ended with
-111 of overflow after 17 minutes.
+congested clock net at a time and starts its iterations again; in run
+``groute-95`` it dropped the rule of ``clknet_1_1_0_core_clk_regs``. On
+the adopted flow (run ``groute-107``) the route has no overflow on any
+layer, keeps every clock net's rule and takes 2 min 28 s:
+
+::
+
+   met1            304347        131257           43.13%             0 /  0 /  0
+   met2            297950        123619           41.49%             0 /  0 /  0
+   met3            241400         97149           40.24%             0 /  0 /  0
+   met4            160872         32535           20.22%             0 /  0 /  0
+   Total          1004569        384560           38.28%             0 /  0 /  0
 
 Antennas and detailed route
 ---------------------------
 
 Antenna repair follows the global route, with diodes at the gates and
 jumpers to higher layers. Its legalization reaches 230 um sideways and
-272 um up or down, and a diode for a pin along an SRAM's far edge can
-start farther than that from any row. The stage then legalizes such
-diodes with the flow's own reach and removes each one that lands more
-than 20 um from its pin, since it protects nothing there. This stays until
-a route of this floorplan converges. In run ``groute-95`` the repair ran
-all five of its iterations and the fallback was not used: 1,055 nets
-broke the ratio after the global route and 30 before the last diodes,
-and it added 4,376 diodes and 437 jumpers. The detailed router runs to
-its own iteration limit.
+272 um up or down, and some of its diodes start farther than that from
+any row. The repair then stops with DPL-0036, and the stage legalizes
+such diodes with the flow's own reach and removes each one that lands
+more than 20 um from its pin, since it protects nothing there. In run
+``groute-107`` the repair found 1,076 nets over the ratio after the
+global route, added 328 and 127 jumpers and 3,215 diodes, and stopped in
+its second iteration with 246 left; the fallback removed 10 diodes.
+Starting the repair again after the fallback (run ``groute-104``) took
+the nets over the ratio to 34, but put up to 88 diodes on one net and
+left detours that cost 62 ns of setup, so it runs once
+(``runs/route-8.rst``). The detailed router runs to its own iteration
+limit of 64.
 
 ECO revision
 ------------

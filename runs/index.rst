@@ -255,6 +255,29 @@ groute-99   global route  n/r          n/r        n/r         442       --      
 place-81    placement     -3.955       -245.75    +0.165      not run   --      492,003       route-6
 cts-55      clock tree    -0.134       -0.18      +0.042      not run   --      n/r           route-6
 groute-100  global route  n/r          n/r        n/r         586       --      n/r           route-6
+place-82    placement     -3.579       -176.22    +0.155      not run   --      488,615       route-8
+cts-56      clock tree    -0.238       -0.81      +0.047      not run   --      n/r           route-8
+groute-101  global route  n/r          n/r        n/r         161       --      n/r           route-8
+place-83    placement     -0.950       -48.56     +0.155      not run   --      486,784       route-8
+cts-57      clock tree    -0.183       -0.74      +0.049      not run   --      n/r           route-8
+groute-102  global route  -2.807 (u)   -309.89    -0.179 (u)  64        --      n/r           route-8
+place-84    placement     -1.691       -261.32    +0.155      not run   --      487,883       route-8
+cts-58      clock tree    +0.057       0          +0.052      not run   --      n/r           route-8
+groute-103  global route  -1.725 (u)   -136.68    -0.039 (u)  0         --      n/r           route-8
+groute-104  global route  -64.010 (u)  -1,907.23  -0.053 (u)  0 (s)     --      n/r           route-8
+place-85    placement     -0.950       -48.56     +0.155      not run   --      486,784       route-8
+cts-59      clock tree    -0.183       -0.74      +0.049      not run   --      n/r           route-8
+groute-105  global route  -2.807 (u)   -309.89    -0.179 (u)  64        --      n/r           route-8
+route-8     detailed      n/r          n/r        n/r         --        (t)     n/r           route-8
+groute-106  global route  -1.725 (u)   -136.68    -0.039 (u)  0         --      n/r           route-8
+route-9     detailed      n/r          n/r        n/r         --        (t)     n/r           route-8
+place-86    placement     -1.691       -261.32    +0.155      not run   --      487,883       route-8
+cts-60      clock tree    +0.057       0          +0.052      not run   --      n/r           route-8
+groute-107  global route  -1.725 (u)   -136.68    -0.039 (u)  0         --      n/r           route-8
+route-10    detailed      n/r          n/r        n/r         --        (t)     n/r           route-8
+route-11    detailed      n/r          n/r        n/r         --        (t)     n/r           route-8
+route-12    detailed      n/r          n/r        n/r         --        (t)     n/r           route-8
+route-13    detailed      n/r          n/r        n/r         --        (t)     n/r           route-8
 ==========  ============  ===========  =========  ==========  ========  ======  ============  ===================
 
 (a) after ``repair_design`` on the synthesized netlist, with zero wire length.
@@ -291,6 +314,12 @@ groute-100  global route  n/r          n/r        n/r         586       --      
     derating each took; which origin went with which was not kept.
 (r) global-route parasitics; a two-pin net detours through the north
     channel's full tiles (``runs/route-6.rst``).
+(s) the first global route had no overflow; the antenna repair's later
+    rounds left congestion in their incremental reroutes, whose total the
+    router did not report.
+(t) router violations per iteration in ``runs/route-8.rst``.
+(u) global-route parasitics, propagated clocks, at ss (setup) and ff
+    (hold).
 
 ``place-1`` is the first placement of the full netlist (RTL of 24 December
 before the interrupt fix), followed by a global-route estimate.
@@ -374,3 +403,19 @@ with the SRAMs' top edges 0.6 um above a tile line, at eight threads, and
 ``groute-100`` are trial placements from that flow at four to six
 threads, and ``groute-98`` and ``groute-99`` route ``cts-52`` with more
 room on met1.
+
+``place-82`` to ``route-13`` spread the sine tables, keep the placer's
+buffers, move grid3's top edge onto the tiles and run detailed routes
+that come down to about 250 violations (``runs/route-8.rst``), all at
+eight threads but ``route-11`` and ``route-13`` (seven). ``place-82`` to ``groute-101`` and ``place-84`` to
+``groute-104`` and ``route-9`` are ``make`` of the working tree in build
+folders of their own, and ``place-83`` to ``groute-102`` the same from a
+copy of it; ``groute-104`` is a trial of the antenna repair that was not
+kept, and ``groute-106`` runs ``groute-103``'s stage again without it.
+``place-85`` to ``route-8`` and ``place-86`` to ``route-10`` are ``make
+signoff`` in clean checkouts of commits 3ede849 and a14e45f, and repeat
+``place-83`` to ``groute-102`` and ``place-84`` to ``groute-103`` to the
+last digit. ``route-11`` and ``route-12`` are trial detailed routes of
+``groute-106``'s database with obstructions along the turned SRAMs' pin
+edges, and ``route-13`` the flow's detailed route of that database
+stopped after seven iterations, so that its database could be read.
