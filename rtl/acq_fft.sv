@@ -43,7 +43,7 @@ module acq_fft #(
   logic [7:0]              twiddle;
   logic                    issue_swap;
   logic                    issue_bank;
-  logic [4:0]              butterfly_valid;
+  logic [5:0]              butterfly_valid;
   logic [2:0]              swap;
   logic [2:0]              unity;
   logic [9:0]              phase;
@@ -116,7 +116,7 @@ module acq_fft #(
       unity           <= '0;
       phase           <= '0;
     end else begin
-      butterfly_valid <= {butterfly_valid[3:0], butterfly_issue};
+      butterfly_valid <= {butterfly_valid[4:0], butterfly_issue};
       swap            <= {swap[1:0], issue_swap};
       unity           <= {unity[1:0], twiddle == 8'd0};
       if (butterfly_issue) begin
@@ -165,7 +165,7 @@ module acq_fft #(
       bank_p0_addr <= '0;
       write_index  <= '0;
     end else begin
-      if (butterfly_valid[4]) begin
+      if (butterfly_valid[5]) begin
         bank_p0_en      <= 2'b11;
         bank_p0_we      <= 2'b11;
         bank_p0_addr[0] <= bank_word(write_index, stage, write_swap);
@@ -188,13 +188,13 @@ module acq_fft #(
   assign take_lower = !host_load & write_swap;
 
   always_ff @(posedge gclk) begin
-    if (host_load || butterfly_valid[4]) begin
+    if (host_load || butterfly_valid[5]) begin
       bank_p0_wdata[0] <= ({32{take_upper}} & upper_word) | ({32{take_lower}} & lower_word) | ({32{host_load}} & host_wdata);
       bank_p0_wdata[1] <= ({32{take_lower}} & upper_word) | ({32{take_upper}} & lower_word) | ({32{host_load}} & host_wdata);
     end
   end
 
-  assign lag_valid = butterfly_valid[4] & inverse & (stage == 4'd9);
+  assign lag_valid = butterfly_valid[5] & inverse & (stage == 4'd9);
   assign lag_index = write_index;
 
   // spectrum copy: read on port 0, write two cycles later

@@ -21,6 +21,12 @@ module acq_fft_butterfly #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [WIDTH:0]     coefficient_re;
   logic signed [WIDTH:0]     coefficient_im;
+  logic signed [WIDTH-1:0]   a_re_operand;
+  logic signed [WIDTH-1:0]   a_im_operand;
+  logic signed [WIDTH-1:0]   b_re_operand;
+  logic signed [WIDTH-1:0]   b_im_operand;
+  logic signed [WIDTH:0]     coefficient_re_operand;
+  logic signed [WIDTH:0]     coefficient_im_operand;
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [PRODUCT-1:0] product_re;
   logic signed [PRODUCT-1:0] product_im;
@@ -51,23 +57,34 @@ module acq_fft_butterfly #(
   assign coefficient_re = unity ? $signed({2'b01, {(WIDTH-1){1'b0}}}) : (WIDTH+1)'(cosine);
   assign coefficient_im = unity ? '0 : (WIDTH+1)'(sine);
 
+  // The read registers stand beside the banks, up to a millimetre from the
+  // multiplier, so the operands get a cycle of their own to cross over.
+  always_ff @(posedge clk) begin
+    a_re_operand           <= a_word[16 +: WIDTH];
+    a_im_operand           <= a_word[0 +: WIDTH];
+    b_re_operand           <= b_word[16 +: WIDTH];
+    b_im_operand           <= b_word[0 +: WIDTH];
+    coefficient_re_operand <= coefficient_re;
+    coefficient_im_operand <= coefficient_im;
+  end
+
   acq_complex_multiplier #(
     .DATA_WIDTH        (WIDTH),
     .COEFFICIENT_WIDTH (WIDTH + 1),
     .CONJUGATE         (1'b1)
   ) u_multiplier (
     .clk            (clk),
-    .data_re        (b_word[16 +: WIDTH]),
-    .data_im        (b_word[0 +: WIDTH]),
-    .coefficient_re (coefficient_re),
-    .coefficient_im (coefficient_im),
+    .data_re        (b_re_operand),
+    .data_im        (b_im_operand),
+    .coefficient_re (coefficient_re_operand),
+    .coefficient_im (coefficient_im_operand),
     .product_re     (product_re),
     .product_im     (product_im)
   );
 
   always_ff @(posedge clk) begin
-    a_re_multiply <= a_word[16 +: WIDTH];
-    a_im_multiply <= a_word[0 +: WIDTH];
+    a_re_multiply <= a_re_operand;
+    a_im_multiply <= a_im_operand;
     a_re_add      <= a_re_multiply;
     a_im_add      <= a_im_multiply;
   end

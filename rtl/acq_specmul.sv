@@ -36,8 +36,14 @@ module acq_specmul #(
   logic                      clock_enable;
   logic                      gclk;
   logic [8:0]                frequency;
-  logic [7:0]                valid;
-  logic [7:0]                second;
+  logic [8:0]                valid;
+  logic [8:0]                second;
+  logic signed [WIDTH-1:0]   spectrum_re_operand;
+  logic signed [WIDTH-1:0]   spectrum_im_operand;
+  logic signed [WIDTH-1:0]   replica_a_re_operand;
+  logic signed [WIDTH-1:0]   replica_a_im_operand;
+  logic signed [WIDTH-1:0]   replica_b_re_operand;
+  logic signed [WIDTH-1:0]   replica_b_im_operand;
   logic [2*WIDTH-1:0]        rot_hold;
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [PRODUCT-1:0] replica_a_re;
@@ -104,13 +110,24 @@ module acq_specmul #(
         spectrum_addr <= frequency + spectrum_shift;
         replica_addr  <= frequency;
       end
-      valid  <= {valid[6:0], product_issue};
-      second <= {second[6:0], product_index[0]};
+      valid  <= {valid[7:0], product_issue};
+      second <= {second[7:0], product_index[0]};
     end
   end
 
   always_ff @(posedge gclk) begin
     rot_hold <= {rot[31 -: WIDTH], rot[15 -: WIDTH]};
+  end
+
+  // The three read registers stand beside their SRAMs along the south row,
+  // so the operands get a cycle of their own to reach the multipliers.
+  always_ff @(posedge gclk) begin
+    spectrum_re_operand  <= spectrum_rdata[16 +: WIDTH];
+    spectrum_im_operand  <= spectrum_rdata[0 +: WIDTH];
+    replica_a_re_operand <= replica_a_rdata[31 -: WIDTH];
+    replica_a_im_operand <= replica_a_rdata[15 -: WIDTH];
+    replica_b_re_operand <= replica_b_rdata[31 -: WIDTH];
+    replica_b_im_operand <= replica_b_rdata[15 -: WIDTH];
   end
 
   // spectrum times the conjugate replicas
@@ -120,10 +137,10 @@ module acq_specmul #(
     .CONJUGATE         (1'b1)
   ) u_replica_a (
     .clk            (gclk),
-    .data_re        (spectrum_rdata[16 +: WIDTH]),
-    .data_im        (spectrum_rdata[0 +: WIDTH]),
-    .coefficient_re (replica_a_rdata[31 -: WIDTH]),
-    .coefficient_im (replica_a_rdata[15 -: WIDTH]),
+    .data_re        (spectrum_re_operand),
+    .data_im        (spectrum_im_operand),
+    .coefficient_re (replica_a_re_operand),
+    .coefficient_im (replica_a_im_operand),
     .product_re     (replica_a_re),
     .product_im     (replica_a_im)
   );
@@ -134,10 +151,10 @@ module acq_specmul #(
     .CONJUGATE         (1'b1)
   ) u_replica_b (
     .clk            (gclk),
-    .data_re        (spectrum_rdata[16 +: WIDTH]),
-    .data_im        (spectrum_rdata[0 +: WIDTH]),
-    .coefficient_re (replica_b_rdata[31 -: WIDTH]),
-    .coefficient_im (replica_b_rdata[15 -: WIDTH]),
+    .data_re        (spectrum_re_operand),
+    .data_im        (spectrum_im_operand),
+    .coefficient_re (replica_b_re_operand),
+    .coefficient_im (replica_b_im_operand),
     .product_re     (replica_b_re),
     .product_im     (replica_b_im)
   );
@@ -173,7 +190,7 @@ module acq_specmul #(
   always_ff @(posedge gclk) begin
     product_re <= saturate(sum_re);
     product_im <= saturate(sum_im);
-    if (valid[7] && !second[7]) begin
+    if (valid[8] && !second[8]) begin
       first_re <= product_re;
       first_im <= product_im;
     end
@@ -200,8 +217,8 @@ module acq_specmul #(
       bank_addr  <= '0;
       pair_index <= '0;
     end else begin
-      bank_en <= valid[7] & second[7];
-      if (valid[7] && second[7]) begin
+      bank_en <= valid[8] & second[8];
+      if (valid[8] && second[8]) begin
         bank_addr  <= pair_word;
         pair_index <= pair_index + 8'd1;
       end
@@ -209,7 +226,7 @@ module acq_specmul #(
   end
 
   always_ff @(posedge gclk) begin
-    if (valid[7] && second[7]) begin
+    if (valid[8] && second[8]) begin
       bank_wdata[0] <= pair_swap ? lower_word : upper_word;
       bank_wdata[1] <= pair_swap ? upper_word : lower_word;
     end
