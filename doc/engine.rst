@@ -88,7 +88,7 @@ Schedule of one hypothesis
 Segment                    Reads             Writes            Length
 =========================  ================  ================  ============
 load                       capture 0-511     banks 5-516       512
-forward stage s (1 to 9)   F + 0 to F + 255  F + 5 to F + 260  262
+forward stage s (1 to 9)   F + 0 to F + 255  F + 6 to F + 261  262
 spectrum copy              banks 2870-3381   spectrum          514
                                              2872-3383
 offset o (0 to 15)         see below                           2,620
@@ -101,10 +101,10 @@ contains, relative to O:
 =========================  =================  =================  ==========
 Segment                    Reads              Writes             Length
 =========================  =================  =================  ==========
-fused first stage          spectrum and       banks 9, 11, ...   518
-                           replicas 0-511     519
-inverse stage s (2 to 9)   I + 0 to I + 255   I + 5 to I + 260   262
-combine tail               grid, see below    grid, up to 2617   6
+fused first stage          spectrum and       banks 10, 12,      518
+                           replicas 0-511     ... 520
+inverse stage s (2 to 9)   I + 0 to I + 255   I + 6 to I + 261   262
+combine tail               grid, see below    grid, up to 2618   6
 =========================  =================  =================  ==========
 
 I = 518 + 262 (s - 2). Offset 15 ends at hypothesis cycle 45,303.
@@ -128,12 +128,14 @@ Cycle  Action
        registered
 1      SRAM read, data registered in the wrapper; table lookup and sign,
        registered
-2      operand swap by ``parity(i)``; first multiplier stage
-3      second multiplier stage
-4      add, subtract, halve and saturate; results routed to the banks and
+2      operand swap by ``parity(i)``; operands and coefficient registered
+       beside the multiplier
+3      first multiplier stage
+4      second multiplier stage
+5      add, subtract, halve and saturate; results routed to the banks and
        registered in the write register
-5      port 0 write requests from the write register
-6      the SRAMs write
+6      port 0 write requests from the write register; the SRAMs write at
+       the end of the cycle
 =====  =====================================================================
 
 Twiddle index 0 needs a result equal to B. The coefficient of the multiplier
@@ -142,7 +144,13 @@ is W + 1 bits wide, and for m = 0 it is set to 2^(W-1) with a zero sine, so
 inverse twiddle uses the phase -2m, which negates the sine exactly because
 the quarter-wave table is symmetric.
 
-The write addresses are computed again in cycle 4 from a counter of written
+The read registers stand beside the banks' port 1 pins, up to a
+millimetre from the multiplier, so the operands cross to it in a cycle of
+their own (cycle 2). The read to write latency is six cycles, from the read
+request in cycle 0 to the write request in cycle 6, and a stage has six
+cycles of drain.
+
+The write addresses are computed again in cycle 5 from a counter of written
 butterflies and from the stage, which the sequencer holds until the next
 stage starts. Each stage has exactly 256 butterflies, so the counter returns
 to 0 at every stage end.
@@ -155,36 +163,37 @@ Hypothesis cycles measured in simulation (``FFT_WIDTH`` 16):
 ========================  ==========  ===========  =========  ==========  ==========
 Stage                     First read  First write  Last read  Last write  Next read
 ========================  ==========  ===========  =========  ==========  ==========
-forward 1                 512         517          767        772         774
-forward 2                 774         779          1029       1034        1036
-forward 3                 1036        1041         1291       1296        1298
-forward 4                 1298        1303         1553       1558        1560
-forward 5                 1560        1565         1815       1820        1822
-forward 6                 1822        1827         2077       2082        2084
-forward 7                 2084        2089         2339       2344        2346
-forward 8                 2346        2351         2601       2606        2608
-forward 9                 2608        2613         2863       2868        2870 (copy)
-fused, offset 0           3384        3393         3895       3903        3902
-inverse 2, offset 0       3902        3907         4157       4162        4164
-inverse 9, offset 0       5736        5741         5991       5996        6004 (fused)
-inverse 2, offset 15      43202       43207        43457      43462       43464
-inverse 9, offset 15      45036       45041        45291      45296       45304 (load)
+forward 1                 512         518          767        773         774
+forward 2                 774         780          1029       1035        1036
+forward 3                 1036        1042         1291       1297        1298
+forward 4                 1298        1304         1553       1559        1560
+forward 5                 1560        1566         1815       1821        1822
+forward 6                 1822        1828         2077       2083        2084
+forward 7                 2084        2090         2339       2345        2346
+forward 8                 2346        2352         2601       2607        2608
+forward 9                 2608        2614         2863       2869        2870 (copy)
+fused, offset 0           3384        3394         3895       3904        3902
+inverse 2, offset 0       3902        3908         4157       4163        4164
+inverse 9, offset 0       5736        5742         5991       5997        6004 (fused)
+inverse 2, offset 15      43202       43208        43457      43463       43464
+inverse 9, offset 15      45036       45042        45291      45297       45304 (load)
 ========================  ==========  ===========  =========  ==========  ==========
 
 Inverse stages 3 to 8 of every offset follow the same 262-cycle pattern. In
 every stage the butterflies are read in 256 consecutive cycles and written
-five cycles later, with no stall. The first read of the next stage comes one
-cycle after the SRAM has written the last result of the stage, so every
+six cycles later, with no stall. The first read of the next stage is
+requested in the cycle after the last write request of the stage, so every
 operand is read after it was written. Within a stage every word is read and
-written by one butterfly only, and the write comes five cycles after its own
+written by one butterfly only, and the write comes six cycles after its own
 read, so a port 1 read never meets a port 0 write to the same word in one
 cycle. The engine carries an assertion of this rule for both banks, and the
 SRAM model reported no simultaneous read and write in any run.
 
-The fused stage writes its last two pairs in cycles 517 and 519 of the offset,
-while inverse stage 2 reads from cycle 518. Those pairs are k = 254 and 255
-(words 127 and 255), which stage 2 reads only in its last cycles, and the
-first reads of stage 2 (words 0 and 1) were written in cycles 9 and 265.
+The fused stage writes its last two pairs in cycles 518 and 520 of the offset,
+while inverse stage 2 reads from cycle 518 and writes from cycle 524. Those
+pairs are k = 254 and 255 (words 127 and 255), which stage 2 reads only in
+its last cycles, and the first reads of stage 2 (words 0 and 1) were written
+in cycles 10 and 266.
 
 Fused first inverse stage
 -------------------------
@@ -201,18 +210,19 @@ Cycle  Action
 -1     issue: spectrum and replica addresses registered
 0      read requests on spectrum, replica A and replica B port 0
 1      SRAM read, data registered in the wrappers
-2      S'·conj(A) and S'·conj(B), first stage
-3      second stage, a and b (W + 2 bits)
-4      R·b, first stage; a delayed
-5      second stage, r (W + 3 bits)
-6      P = sat_W((a + r) >>> 1), registered
-7      P[k] is held; for P[k + 256], X and Y are formed and registered in
+2      spectrum and replica words registered beside the multipliers
+3      S'·conj(A) and S'·conj(B), first stage
+4      second stage, a and b (W + 2 bits)
+5      R·b, first stage; a delayed
+6      second stage, r (W + 3 bits)
+7      P = sat_W((a + r) >>> 1), registered
+8      P[k] is held; for P[k + 256], X and Y are formed and registered in
        the write register with X in bank ``parity(k)``
-8      bank port 0 write requests, word ``bitrev9(k)[8:1]`` in both banks
+9      bank port 0 write requests, word ``bitrev9(k)[8:1]`` in both banks
 =====  =====================================================================
 
 The pair k is therefore read in cycles 2k and 2k + 1 of the offset and
-written in cycle 2k + 9. The halving of two W-bit values cannot leave the
+written in cycle 2k + 10. The halving of two W-bit values cannot leave the
 W-bit range, so X and Y need no saturation logic.
 
 NCO and spectrum copy
@@ -253,20 +263,20 @@ word and come from consecutive butterflies, the even one first.
 =====  =====================================================================
 Cycle  Action (relative to the butterfly read)
 =====  =====================================================================
-4      lag test on the butterfly index, registered
-5      X or Y taken from the FFT write register
-6      squares, first stage; for an odd lag the grid read is registered
-7      squares, second stage; grid read request (odd lag only)
-8      ``>> ENERGY_SHIFT`` and clamp to 65,535, registered
-9      even lag: energy held; odd lag: both fields added to the word read,
+5      lag test on the butterfly index, registered
+6      X or Y taken from the FFT write register
+7      squares, first stage; for an odd lag the grid read is registered
+8      squares, second stage; grid read request (odd lag only)
+9      ``>> ENERGY_SHIFT`` and clamp to 65,535, registered
+10     even lag: energy held; odd lag: both fields added to the word read,
        clamped, registered with the saturation result
-10     grid write request
+11     grid write request
 =====  =====================================================================
 
-Reads fall in cycles I + 7 + i and writes in I + 10 + i for odd i, so reads
+Reads fall in cycles I + 8 + i and writes in I + 11 + i for odd i, so reads
 and writes of the grid alternate and never share a cycle. Each grid word is
 read and written once in an offset. The last grid write of an offset comes
-at the latest in cycle 2,617 of it (for lag 63 on butterfly 255). The
+at the latest in cycle 2,618 of it (for lag 63 on butterfly 255). The
 saturation flag of grid h is set at the end of the cycle of the write
 request and is kept until a ``grid_saturated_clear`` pulse on its bit. A set and a clear in
 the same cycle leave the flag set.
@@ -344,7 +354,7 @@ here:
 
 * ``HYP_CYCLES`` counts to the end of the combine tail of offset 15, which
   holds the last grid write, so it reads 45,304 for every ``LAG_BASE``. The
-  last grid write itself falls between cycles 45,109 and 45,301 depending on
+  last grid write itself falls between cycles 45,110 and 45,302 depending on
   ``LAG_BASE``.
 * ``busy`` falls in the cycle in which ``pass_done`` is high.
 * The first load issue follows ``capture_done`` by one cycle.

@@ -243,7 +243,7 @@ total                                                        45,304
 ``HYP_CYCLES`` shows the count of the last hypothesis, from the first capture
 read of its load to the end of the combine tail of its offset 15, so it
 reads 45,304. The last grid write falls a little earlier, between cycles
-45,109 and 45,301, as ``LAG_BASE`` moves the lags in the last stage. The
+45,110 and 45,302, as ``LAG_BASE`` moves the lags in the last stage. The
 specification's limit is 47,250. A pass also spends the capture (512 valid
 samples from the window start, about 80,000 cycles at 480 ksps) and the
 peak search (4,096 cycles for each hypothesis and 22 more, 16,406 for
@@ -257,12 +257,14 @@ A butterfly of stages 2 to 9 reads one operand from each bank on port 1 and
 writes both results on port 0. Its read request is driven in cycle 0 and
 latched by the SRAM at the edge that ends cycle 0. Read data arrive after the
 falling edge of cycle 1 and are captured in the SRAM wrapper at its end. The
-twiddle multiply takes cycles 2 and 3, the add, scale and saturate cycle 4,
-and the write request is driven from the write register in cycle 5, so the
-SRAM writes in cycle 6. Stages follow each other with 6 cycles of drain: the
-last butterfly of a stage is read in cycle 255 of it and written from cycle
-260, and the first butterfly of the next stage is read in cycle 262. A port 1
-read never meets a port 0 write to the same word in one cycle, because
+operands are registered again beside the multiplier in cycle 2, the twiddle
+multiply takes cycles 3 and 4, the add, scale and saturate cycle 5, and the
+write request is driven from the write register in cycle 6, so the SRAM
+writes at the end of cycle 6, six cycles after the read request. Stages
+follow each other with 6 cycles of drain: the last butterfly of a stage is
+read in cycle 255 of it and written in cycle 261, and the first butterfly of
+the next stage is read in cycle 262. A port 1 read never meets a port 0
+write to the same word in one cycle, because
 within a stage every word is read and written by one butterfly only.
 
 SRAM wrapper
