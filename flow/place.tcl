@@ -40,6 +40,12 @@ source flow/derating.tcl
 dict for {layer derating} $placement_derating {
   set_global_routing_layer_adjustment $layer $derating
 }
+# The timing-driven placer's repair buffered an SRAM data-out net of the
+# RTL of commit cd5182a (u_grid3.dout0[0]), and the read registers must be
+# found bare behind their pins, so those nets are kept from it.
+foreach register [read_registers] {
+  [[lindex $register 1] getNet] setDoNotTouch 1
+}
 set density 0.56
 set table_masters [widen_table_cells]
 global_placement -timing_driven -routability_driven -density $density -keep_resize_below_overflow 0.2 \
