@@ -57,14 +57,14 @@ proc snapshot {} {
   return [list $cells $nets]
 }
 
-# wires cut on a pin
+# wires as routed
+# The input's wires are read once from DEF. They show which wires the
+# route stage cut on a pin, which turned-pin wires it rewrote and, after
+# the repair, which wires the repair rewrote.
 write_def $build_dir/6_3_fix_input.def
 set cut_nets [cut_pin_nets $build_dir/6_3_fix_input.def]
+set input_routes [def_routes $build_dir/6_3_fix_input.def]
 file delete $build_dir/6_3_fix_input.def
-foreach name $cut_nets {
-  odb::dbWire_destroy [[$block findNet $name] getWire]
-}
-puts $report "wires cut on a pin, routed again: [llength $cut_nets] [join $cut_nets]"
 
 # extracted parasitics
 # The extractor rewrites every wire in an order of its own, which the
@@ -89,22 +89,69 @@ read_spef $build_dir/6_3_fix_input.spef
 report_parasitic_annotation
 report_figures $report input
 
-# The antenna checker runs only on the written result, as in the route
-# stage, because it may reorder the wires as the extractor does. The diodes
-# follow the route stage's own report.
+# router markers of the input
+set marker_file $report_dir/6_2_route_drc.rpt
+set rerun_nets [marker_nets $marker_file]
+puts $report "input router markers: [marker_count $marker_file] at the route's last iteration, on [llength $rerun_nets] signal nets"
+set check_file $report_dir/6_2_route_check.rpt
+if {[file exists $check_file]} {
+  puts $report "input router check: [marker_count $check_file] markers"
+  lappend rerun_nets {*}[marker_nets $check_file]
+}
 set antenna_report $report_dir/6_2_route_antennas.rpt
+set channel [open $antenna_report]
+puts $report "input antenna nets: [regexp -all -line {^Net:} [read $channel]]"
+close $channel
+flush $report
+
+# turned-pin wires that the route stage rewrote
+# The router cannot rip up a wire that the route stage straightened
+# (DRT-0206 on net8964 in route-35), so those nets are routed again and
+# straightened once more below. Their wires are found by comparing the
+# router's own database with the route stage's result. The turned pins'
+# other wires are the router's and stay.
+set turned_nets [dict keys [turned_pins]]
+set router_file $build_dir/6_2_route_drt.odb
+set straightened {}
+if {[file exists $router_file]} {
+  set script_file $build_dir/6_3_fix_router.tcl
+  set channel [open $script_file w]
+  puts $channel "read_db $router_file
+write_def $build_dir/6_3_fix_router.def"
+  close $channel
+  exec openroad -exit -no_init $script_file >@ stdout 2>@ stderr
+  file delete $script_file
+  set router_routes [def_routes $build_dir/6_3_fix_router.def]
+  file delete $build_dir/6_3_fix_router.def
+  foreach name $turned_nets {
+    if {![dict exists $router_routes $name] || ![dict exists $input_routes $name]
+        || [dict get $router_routes $name] ne [dict get $input_routes $name]} {
+      lappend straightened $name
+    }
+  }
+  unset router_routes
+} else {
+  set straightened $turned_nets
+}
+puts $report "turned-pin wires rewritten by the route stage: [llength $straightened] of [llength $turned_nets]"
 
 lassign [snapshot] cells_before nets_before
-write_def $build_dir/6_3_fix_extracted.def
-set extracted_routes [def_routes $build_dir/6_3_fix_extracted.def]
-file delete $build_dir/6_3_fix_extracted.def
 
 # electrical and timing repair
-# The setup repair stops after a few passes over the violating endpoints.
-# On route-23's database the full set left 3,244 nets to route again, and
-# the incremental route started from 29,274 violations (route-34), so
-# FIX_REPAIRS can name fewer of them (design, setup, hold) while the
-# upstream stages still leave that much.
+# The global router follows the repair incrementally, so only the nets
+# that the repair changes get new guides, and they are routed among the
+# guides of the nets whose wires stay. A full global route gave every net
+# new guides, which the wires that stay no longer followed.
+# The setup repair is held to a few passes over the violating endpoints,
+# because every cell that it sizes or adds sends its nets back to the
+# detailed router. It removes no buffer: the incremental router joins the
+# two nets' routes then and finds no segment at the removed buffer's pin
+# (GRT-0703 in route-28 and fix-1).
+dict for {layer derating} $route_derating {
+  set_global_routing_layer_adjustment $layer $derating
+}
+global_route -start_incremental
+
 set repairs {design setup hold}
 if {[info exists ::env(FIX_REPAIRS)]} {
   set repairs $::env(FIX_REPAIRS)
@@ -113,7 +160,7 @@ if {"design" in $repairs} {
   repair_design
 }
 if {"setup" in $repairs} {
-  repair_timing -setup -max_passes 5 -max_buffer_percent 0.5
+  repair_timing -setup -skip_buffer_removal -max_passes 5 -max_repairs_per_pass 1 -max_buffer_percent 0.5
 }
 if {"hold" in $repairs} {
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 0.5
@@ -150,9 +197,28 @@ foreach entry [antenna_pins $antenna_report $diode_area] {
 puts $report "antenna diodes: $diode_count placed, [llength $antenna_left] pins left: [join $antenna_left]"
 flush $report
 
-# Only cells that the repair added or sized, and the cells in their way,
-# move in the legalization.
+# legalization
+# Every cell that the repair left as it was is held, so that only new and
+# sized cells move. A cell moved under the wires that stay takes its nets
+# back to the router (1,150 cells moved and 3,244 nets routed again in
+# route-34). Where held cells leave no room, every cell may move.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
 legalize
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+if {[catch {check_placement}]} {
+  puts $report "legalization with unchanged cells held failed, every cell legalized"
+  legalize
+}
 
 # The legalizer can leave a sized cell on a neighbour that it counts as
 # legal (a sedfxbp_2 over an antenna diode in route-29). Such a cell takes
@@ -189,14 +255,14 @@ puts $report "sized cells restored after legalization: $restored"
 check_placement -verbose
 global_connect
 
-# global route
-# The detailed router takes its guides for the nets to route from here.
-# The repairs run without the global router's incremental mode, in which
-# repair_timing stopped with GRT-0703 (route-28).
-dict for {layer derating} $route_derating {
-  set_global_routing_layer_adjustment $layer $derating
+# guides of the changed nets
+# The global router stopped with GRT-0703 inside repair_timing (route-28)
+# while the repair still estimated from the global route. Should the
+# incremental route fail here, every net is routed globally again.
+if {[catch {global_route -end_incremental -allow_congestion} message]} {
+  puts $report "incremental global route failed ($message), full global route"
+  global_route -allow_congestion -congestion_iterations 60
 }
-global_route -allow_congestion -congestion_iterations 60
 
 # wires to route again
 lassign [snapshot] cells_after nets_after
@@ -206,8 +272,7 @@ dict for {name place} $cells_after {
     dict set changed $name 1
   }
 }
-set rerouted 0
-set unguided 0
+set reroute [dict create]
 dict for {name pins} $nets_after {
   set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
   foreach pin $pins {
@@ -215,49 +280,73 @@ dict for {name pins} $nets_after {
       set touched 1
     }
   }
-  set net [$block findNet $name]
-  if {$touched && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-  if {[$net getWire] eq "NULL" && [llength $pins] > 1 && [llength [$net getGuides]] == 0} {
-    incr unguided
+  if {$touched} {
+    dict lappend reroute $name repair
   }
 }
-puts $report "repair: [expr {[dict size $cells_after] - [dict size $cells_before]}] cells added, [dict size $changed] added, sized or moved, wires of $rerouted nets removed"
 
-# Every other wire that the repair rewrote is removed too.
+# Every other wire that the repair rewrote goes too.
 write_def $build_dir/6_3_fix_repaired.def
-set rewritten 0
 dict for {name body} [def_routes $build_dir/6_3_fix_repaired.def] {
-  if {![dict exists $extracted_routes $name] || [dict get $extracted_routes $name] ne $body} {
-    odb::dbWire_destroy [[$block findNet $name] getWire]
-    incr rewritten
+  if {![dict exists $input_routes $name] || [dict get $input_routes $name] ne $body} {
+    dict lappend reroute $name rewritten
   }
 }
 file delete $build_dir/6_3_fix_repaired.def
-puts $report "wires rewritten by the repair, removed: $rewritten"
-flush $report
 
-# The route stage's straightened wires into the turned SRAMs' pins break
-# the router's connectivity check once it rips them up (DRT-0206 on
-# net8964, u_grid3 din0[26], in route-35), so those nets are routed again
-# and straightened once more below.
-foreach name [dict keys [turned_pins]] {
+foreach name $cut_nets {
+  dict lappend reroute $name cut
+}
+foreach name $rerun_nets {
+  dict lappend reroute $name marker
+}
+foreach name $straightened {
+  dict lappend reroute $name turned
+}
+
+# The incremental global route has already removed the wires of the nets
+# that it routed again, so the nets to route are counted without wires.
+set counts [dict create repair 0 rewritten 0 cut 0 marker 0 turned 0]
+dict for {name reasons} $reroute {
   set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach reason [lsort -unique $reasons] {
+    dict incr counts $reason
+  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-
-if {$unguided > 0} {
-  error "$unguided nets to route have no guides"
+set rerouted 0
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"
+      || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  incr rerouted
+  if {[llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+}
+set added [expr {[dict size $cells_after] - [dict size $cells_before]}]
+puts $report "repair: $added cells added, [dict size $changed] added, sized or moved"
+puts $report "nets to route: $rerouted ([join [lmap {reason count} $counts {list $reason $count}] {, }])"
+flush $report
+if {[llength $unguided] > 0} {
+  error "[llength $unguided] nets to route have no guides: [lrange $unguided 0 9]"
 }
 write_db $build_dir/6_3_fix_placed.odb
 
 # incremental detailed route
+# The router's first three iterations route only the nets without wires
+# and keep every other wire. Its later iterations repair the markers
+# wherever they are.
 detailed_route -output_drc $report_dir/6_3_fix_drc.rpt -verbose 1 -droute_end_iter 16
 puts $report "router markers after the incremental route: [marker_count $report_dir/6_3_fix_drc.rpt]"
+flush $report
 write_db $build_dir/6_3_fix_drt.odb
 
 # wires into the turned SRAMs' pins
@@ -265,6 +354,18 @@ write_def $build_dir/6_3_fix_drt.def
 puts $report "turned pins: [llength [straighten_turned_pins $build_dir/6_3_fix_drt.def]] wires straightened"
 file delete $build_dir/6_3_fix_drt.def
 write_db $build_dir/6_3_fix.odb
+
+# the router's checker on the result, in a fresh session as in the finish stage
+set script_file $build_dir/6_3_fix_check.tcl
+set channel [open $script_file w]
+puts $channel "source flow/common.tcl
+load_design $build_dir/6_3_fix.odb
+drt::check_drc -output_file $report_dir/6_3_fix_check.rpt"
+close $channel
+exec openroad -exit -no_init $script_file >@ stdout 2>@ stderr
+file delete $script_file
+puts $report "router markers after the turned-pin rewrite: [marker_count $report_dir/6_3_fix_check.rpt]"
+flush $report
 
 # result
 define_process_corner -ext_model_index 0 X

@@ -367,6 +367,43 @@ proc marker_count {report} {
   return $count
 }
 
+# signal nets named by the markers of a router report
+proc marker_nets {report} {
+  set block [ord::get_db_block]
+  set channel [open $report]
+  set names [dict create]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {![regexp {^(net|inst|pin|obs|blockage):(.+)$} $source -> kind name]} {
+        close $channel
+        error "unparsed marker source in $report: $source"
+      }
+      if {$kind eq "net"} {
+        dict set names $name 1
+      }
+    }
+  }
+  close $channel
+  set nets {}
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "marker net $name of $report not in the design"
+    }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lappend nets [$net getName]
+  }
+  return $nets
+}
+
 # a pin's met1 shapes, placed
 proc met1_pin_rects {iterm} {
   set inst [$iterm getInst]
