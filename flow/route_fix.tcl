@@ -124,8 +124,8 @@ write_def $build_dir/6_3_fix_router.def"
   set router_routes [def_routes $build_dir/6_3_fix_router.def]
   file delete $build_dir/6_3_fix_router.def
   foreach name $turned_nets {
-    if {![dict exists $router_routes $name] || ![dict exists $input_routes $name]
-        || [dict get $router_routes $name] ne [dict get $input_routes $name]} {
+    if {[dict exists $input_routes $name] && (![dict exists $router_routes $name]
+        || [dict get $router_routes $name] ne [dict get $input_routes $name])} {
       lappend straightened $name
     }
   }
@@ -343,8 +343,11 @@ write_db $build_dir/6_3_fix_placed.odb
 # incremental detailed route
 # The router's first three iterations route only the nets without wires
 # and keep every other wire. Its later iterations repair the markers
-# wherever they are.
-detailed_route -output_drc $report_dir/6_3_fix_drc.rpt -verbose 1 -droute_end_iter 16
+# wherever they are. It stops after its first pass over the guides' tiles,
+# because the stubborn-tiles pass that follows had covered a fifth of its
+# tiles after 11 minutes at 85 markers, with no change since the 7th
+# iteration (fix-2).
+detailed_route -output_drc $report_dir/6_3_fix_drc.rpt -verbose 1 -droute_end_iter 8
 puts $report "router markers after the incremental route: [marker_count $report_dir/6_3_fix_drc.rpt]"
 flush $report
 write_db $build_dir/6_3_fix_drt.odb
