@@ -350,23 +350,6 @@ write_db $build_dir/6_3_fix_placed.odb
 detailed_route -output_drc $report_dir/6_3_fix_drc.rpt -verbose 1 -droute_end_iter 8
 puts $report "router markers after the incremental route: [marker_count $report_dir/6_3_fix_drc.rpt]"
 flush $report
-
-# second pass
-# The nets at the markers that are left are routed once more from their
-# guides, with every other wire held. The router's repair iterations had
-# only traded those markers since the 6th iteration (85 in fix-3). Every
-# wire is still the router's own here, so none of them is a straightened
-# turned-pin wire.
-set second_nets [marker_nets $report_dir/6_3_fix_drc.rpt]
-foreach name $second_nets {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-detailed_route -output_drc $report_dir/6_3_fix_drc_second.rpt -verbose 1 -droute_end_iter 8
-puts $report "router markers after a second route of [llength $second_nets] marker nets: [marker_count $report_dir/6_3_fix_drc_second.rpt]"
-flush $report
 write_db $build_dir/6_3_fix_drt.odb
 
 # wires into the turned SRAMs' pins
