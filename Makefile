@@ -115,7 +115,8 @@ $(FINAL) &: $(BUILD)/6_2_route.odb $(BUILD)/6_finish.stamp
 
 # repair on the routed database
 # The stage is built on its own and is not yet part of the finish stage's
-# input (runs/closure-1.rst).
+# input, because its incremental route still ends with more router markers
+# than it started from (runs/closure-2.rst).
 fix: $(BUILD)/6_3_fix.odb
 
 $(BUILD)/6_3_fix.stamp: flow/route_fix.tcl flow/route_repair.tcl flow/derating.tcl $(STAGE_COMMON) FORCE

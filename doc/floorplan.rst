@@ -420,7 +420,8 @@ Placement
 4. The placement blockages of the keep-out and the free strip.
 5. Every clock gate moved to the centre of the registers that it clocks.
 6. Every SRAM read register moved to the free sites nearest its data-out
-   pin and held there, with its input net kept from the resizer (see
+   pin and held there. Its input net is kept from the resizer from global
+   placement on, since the placer's own timing repair may buffer it (see
    below).
 7. Scan stitching, by location (see `Scan chains`_).
 8. A ``buf_4`` at every port, electrical repair, legalization and
