@@ -93,13 +93,13 @@ round, where it was stopped.
 A global route of five iterations on each tree, without the stage's SRAM
 input buffers, compares the netlists:
 
-===================  =============  =============  ==============
-Figure               ``cts-75``     ``cts-76``     ``cts-77``
-===================  =============  =============  ==============
-overflow             220            1,163          1,350
-demand (gcell use)   372,328        408,350        379,106
-wire                 3.50 m         3.85 m         3.58 m
-===================  =============  =============  ==============
+===================  ===========  ===========  ===========  ===========
+Figure               ``cts-75``   ``cts-76``   ``cts-77``   ``cts-78``
+===================  ===========  ===========  ===========  ===========
+overflow             220          1,163        1,350        1,469
+demand (gcell use)   372,328      408,350      379,106      390,861
+wire                 3.50 m       3.85 m       3.58 m       3.71 m
+===================  ===========  ===========  ===========  ===========
 
 The router's congestion report of the trial on ``cts-76`` lists 1,131
 of overflow in its gcells, 733 of it where a layer has no capacity at
@@ -112,9 +112,27 @@ the north row meets the registers, the sequencer and the combiner. In
 across it (combinational logic 41, combiner energies 15, register write
 data 14, report data 13, the cycle counter 12), and no single unit
 accounts for them. Both placements of the new netlist load the cut the
-same way, so the six buffers were not the cause. The channel has no
-margin at that point, and the next round must relieve it in the
-floorplan or the placement before the route.
+same way, so the six buffers were not the cause.
+
+A third trial gave the north channel 57% of the height between the rows
+instead of half (211 against 182 um for the south channel), since its
+worst cut carried 586 nets against 513 in the south channel's
+(``place-102`` and ``cts-78``, at five threads). The placer then drew 638
+nets through the north channel at x = 1,525 um (82% of its tracks) and 207
+through the passage between capture and bank0 (76%, against 81 nets), and
+the five-iteration route overflowed by 1,469, and 1,350 of the 1,447 in
+its congestion report lay again between x = 1,400 and 1,800 um. The
+floorplan keeps the even split.
+
+In every trial the overflow stands round bank1's west half, where nets
+cross the bank through the slivers that its obstruction leaves. The
+combiner, which reads the FFT's write register west of bank1 and the
+grids north and east of it, moved east in the new placements (median
+x = 1,925 um of its registers against 1,735), so more of its nets may
+cross that column; this was not counted. The
+plan puts the combiner in the north channel. Holding it there, or giving
+the column more room, is the next step, judged at the global route
+before any detailed route.
 
 Post-route repair
 -----------------

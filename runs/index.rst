@@ -346,6 +346,8 @@ groute-143  global route  n/r          n/r        n/r         (w)       --      
 groute-144  global route  n/r          n/r        n/r         1,479     --      n/r           closure-2
 place-101   placement     -1.741       -174.5     +0.150      not run   --      494,227       closure-2
 cts-77      clock tree    +0.009       0          +0.036      not run   --      n/r           closure-2
+place-102   placement     -0.976       -92.26     +0.149      not run   --      489,960       closure-2
+cts-78      clock tree    -0.078       n/r        -0.011      not run   --      n/r           closure-2
 ==========  ============  ===========  =========  ==========  ========  ======  ============  ===================
 
 (a) after ``repair_design`` on the synthesized netlist, with zero wire length.
@@ -540,4 +542,5 @@ cd5182a, at eight threads. ``groute-144`` is its groute stage with five
 congestion iterations, stopped in the incremental route of its first
 balancing round. ``place-101`` and ``cts-77`` are a trial that removes the
 placer's buffers from the SRAM data-out nets instead of keeping those
-nets from it.
+nets from it, and ``place-102`` and ``cts-78`` a trial at five threads
+that gives the north channel 57% of the height between the rows.
