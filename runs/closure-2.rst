@@ -124,15 +124,15 @@ the five-iteration route overflowed by 1,469, and 1,350 of the 1,447 in
 its congestion report lay again between x = 1,400 and 1,800 um. The
 floorplan keeps the even split.
 
-In every trial the overflow stands round bank1's west half, where nets
-cross the bank through the slivers that its obstruction leaves. The
-combiner, which reads the FFT's write register west of bank1 and the
-grids north and east of it, moved east in the new placements (median
-x = 1,925 um of its registers against 1,735), so more of its nets may
-cross that column; this was not counted. The
-plan puts the combiner in the north channel. Holding it there, or giving
-the column more room, is the next step, judged at the global route
-before any detailed route.
+In every trial the overflow stands round bank1's west half, 733 of
+``cts-76``'s in gcells where a layer has no capacity, that is, on nets
+that the router takes across the bank's obstruction. The nets that span
+bank1 from west of x = 1,500 um to east of x = 1,900 um between the rows
+number 90 in ``place-100`` against 93 in ``place-99``, so more east-west
+traffic past the bank is not the cause either, although the combiner's
+registers moved east (median x = 1,925 um against 1,735). The cause was
+not found in this round. Finding it, from the router's congestion map of
+the column, comes before any detailed route of the new netlist.
 
 Post-route repair
 -----------------
