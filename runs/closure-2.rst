@@ -130,9 +130,31 @@ that the router takes across the bank's obstruction. The nets that span
 bank1 from west of x = 1,500 um to east of x = 1,900 um between the rows
 number 90 in ``place-100`` against 93 in ``place-99``, so more east-west
 traffic past the bank is not the cause either, although the combiner's
-registers moved east (median x = 1,925 um against 1,735). The cause was
-not found in this round. Finding it, from the router's congestion map of
-the column, comes before any detailed route of the new netlist.
+registers moved east (median x = 1,925 um against 1,735).
+
+The router's tile map of ``cts-76`` (run ``groute-145``, the scripts of
+``make congestion-map`` with five congestion iterations instead of 60,
+``runs/groute-145.png``) shows the cause. Wires run over
+bank1 and grid2 from their edges at the north channel, and a column of
+full tiles follows bank1's west edge from the north row to the south row.
+The 35 nets in gcells without capacity all have their pins in the north
+channel or the passage, and they are routed over the two SRAMs because
+the channel between x = 1,450 and 1,800 um is full. Traced to their
+registers, 8 are firmware read data (from every SRAM's read register,
+selected by ``host_sel``, into ``u_regs.access_rdata``), 8 firmware write
+data (``u_regs.host_wdata`` to capture and the four grids) and 3 the
+combiner's grid write data, and these carry the most overflow (77, 61,
+54 and 50 gcells on the first four). For example::
+
+   _32803_: _76077_/Y (1273.74, 1139.94) -> place6356/A (1770.63, 1143.48)
+            from u_replica_a.p0_rdata[1] under u_regs.host_sel[2:0]
+            to u_regs.access_rdata[1]
+
+The firmware's SRAM windows thus send 32-bit buses along the whole north
+channel, and the placement of their multiplexer and registers decides
+whether they meet the FFT's and the combiner's traffic at its narrowest
+cut. Their placement, or the shape of the window read path, is the next
+step, judged at the global route before any detailed route.
 
 Post-route repair
 -----------------

@@ -348,6 +348,7 @@ place-101   placement     -1.741       -174.5     +0.150      not run   --      
 cts-77      clock tree    +0.009       0          +0.036      not run   --      n/r           closure-2
 place-102   placement     -0.976       -92.26     +0.149      not run   --      489,960       closure-2
 cts-78      clock tree    -0.078       n/r        -0.011      not run   --      n/r           closure-2
+groute-145  global route  n/r          n/r        n/r         (x)       --      n/r           closure-2
 ==========  ============  ===========  =========  ==========  ========  ======  ============  ===================
 
 (a) after ``repair_design`` on the synthesized netlist, with zero wire length.
@@ -394,6 +395,8 @@ cts-78      clock tree    -0.078       n/r        -0.011      not run   --      
     (hold).
 (w) stopped after 60 iterations and two more rounds of 60, each after
     the router dropped a clock net's non-default rule (GRT-0273).
+(x) five iterations in a GUI session for the tile map; 3,395 interior
+    tiles at 100 to 120% of capacity and 570 over SRAMs.
 
 ``place-1`` is the first placement of the full netlist (RTL of 24 December
 before the interrupt fix), followed by a global-route estimate.
@@ -544,3 +547,4 @@ balancing round. ``place-101`` and ``cts-77`` are a trial that removes the
 placer's buffers from the SRAM data-out nets instead of keeping those
 nets from it, and ``place-102`` and ``cts-78`` a trial at five threads
 that gives the north channel 57% of the height between the rows.
+``groute-145`` is the tile map of ``cts-76``.
