@@ -192,8 +192,31 @@ cells added                         --                      191 (161 diodes)
 nets routed again                   --                      476
 ==================================  ======================  ======================
 
-The router's iterations went 5,875, 1,980, 1,698, 495, 243, 134, 89, 85
-and 85. The 36 check markers are 23 shorts and 13 spacing markers, all in
+The finish stage and the command's layout checks then judged ``fix-3``
+(``signoff run --only routing,antenna,drc,lvs,parasitics,slack,clocks,electrical,corners``,
+with ``route-37``'s synthesized netlist):
+
+==================================  ======================  ======================
+Figure, by the command              ``route-37``            ``fix-3``
+==================================  ======================  ======================
+setup at ss, func                   -2.571 ns (103),        -0.957 ns (62),
+                                    TNS -107.8 ns           TNS -20.46 ns
+hold                                met                     met (+0.045 ns)
+slew pins over, ss / tt / ff        564 / 223 / 167         289 / 102 / 38
+capacitance pins over, ss / tt      13 / 6                  1 / 1
+nets over the antenna ratio         110                     17
+routing check shorts                5                       12
+LVS shorts                          5                       6
+DRC markers                         10                      14 (m1.2 9, ct.2 2,
+                                                            m2.2 2, m3.2 1)
+skew and clock checks               pass                    pass
+nets without full parasitics, ss    39                      40
+==================================  ======================  ======================
+
+The worst setup path is still bank1's port 1 into the FFT multiplier,
+which the new RTL addresses. The remaining capacitance pin is
+``u_grid3.p0_read_pending``, at 674 fF against 341.5 fF. The router's
+iterations went 5,875, 1,980, 1,698, 495, 243, 134, 89, 85 and 85. The 36 check markers are 23 shorts and 13 spacing markers, all in
 the channels; one cluster round ``u_regs.rot_reg[94]`` at (1,713, 1,094) um
 was in the input already. A second route of the nets at the remaining
 markers in the same session gave 205 markers (``fix-4``) and was dropped.
@@ -207,6 +230,7 @@ those on placement estimates. The names differ since commit db7b26c.
 Not run
 -------
 
-No detailed route, sign-off run or ECO revision was made in this round.
-The command judged the new RTL only with its bench, coverage and mutant
-checks, and the new placement with its early checks (pass).
+No detailed route, full sign-off run or ECO revision was made in this
+round. The command judged the new RTL only with its bench, coverage and
+mutant checks, the new placement with its early checks (pass), and
+``fix-3`` with its layout checks alone.

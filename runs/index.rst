@@ -339,16 +339,16 @@ cts-75      clock tree    +0.007       0          +0.047      not run   --      
 groute-141  global route  -1.328 (u)   -35.64     +0.052 (u)  6         --      n/r           closure-1
 groute-142  global route  -0.793 (u)   -19.02     +0.051 (u)  5         --      n/r           closure-1
 route-37    sign-off      -2.571       -107.8     +0.152      6         10      506,885       closure-1
-fix-3       post-route    -0.658 (v)   -9.70      +0.035 (v)  --        (t)     n/r           closure-2
+fix-3       sign-off      -0.957       -20.46     +0.045      --        14      n/r           closure-2
 place-100   placement     -1.062       -74.28     +0.150      not run   --      489,655       closure-2
 cts-76      clock tree    +0.002       0          +0.035      not run   --      n/r           closure-2
-groute-143  global route  n/r          n/r        n/r         (w)       --      n/r           closure-2
+groute-143  global route  n/r          n/r        n/r         (v)       --      n/r           closure-2
 groute-144  global route  n/r          n/r        n/r         1,479     --      n/r           closure-2
 place-101   placement     -1.741       -174.5     +0.150      not run   --      494,227       closure-2
 cts-77      clock tree    +0.009       0          +0.036      not run   --      n/r           closure-2
 place-102   placement     -0.976       -92.26     +0.149      not run   --      489,960       closure-2
 cts-78      clock tree    -0.078       n/r        -0.011      not run   --      n/r           closure-2
-groute-145  global route  n/r          n/r        n/r         (x)       --      n/r           closure-2
+groute-145  global route  n/r          n/r        n/r         (w)       --      n/r           closure-2
 ==========  ============  ===========  =========  ==========  ========  ======  ============  ===================
 
 (a) after ``repair_design`` on the synthesized netlist, with zero wire length.
@@ -391,11 +391,9 @@ groute-145  global route  n/r          n/r        n/r         (x)       --      
 (t) router violations per iteration in the run's record.
 (u) global-route parasitics, propagated clocks, at ss (setup) and ff
     (hold).
-(v) the stage's own extraction, propagated clocks, at ss (setup) and ff
-    (hold).
-(w) stopped after 60 iterations and two more rounds of 60, each after
+(v) stopped after 60 iterations and two more rounds of 60, each after
     the router dropped a clock net's non-default rule (GRT-0273).
-(x) five iterations in a GUI session for the tile map; 3,395 interior
+(w) five iterations in a GUI session for the tile map; 3,395 interior
     tiles at 100 to 120% of capacity and 570 over SRAMs.
 
 ``place-1`` is the first placement of the full netlist (RTL of 24 December
@@ -538,7 +536,8 @@ the antenna repair (ODB-0373), and ``groute-142`` is the groute stage of
 commit 963c421 on ``cts-75``'s database.
 
 ``fix-3`` is the post-route repair stage of commit 71ec63f on
-``route-37``'s database at four threads (``runs/closure-2.rst``);
+``route-37``'s database at four threads (``runs/closure-2.rst``), its
+finish stage and the command's layout checks;
 ``fix-1``, ``fix-2`` and ``fix-4`` stopped or were dropped. ``place-100``
 to ``groute-143`` are ``make`` of commit d463b22, the RTL of commit
 cd5182a, at eight threads. ``groute-144`` is its groute stage with five
