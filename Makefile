@@ -4,7 +4,7 @@ SHELL := bash
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
-THREADS ?= 8
+THREADS ?= 14
 PYTHON_EXE ?= /opt/eda/bin/python3
 
 BUILD := build/acq

@@ -80,6 +80,16 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 # likewise from the apb side
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 
+# ready synchronizers
+# A reset clears its own end's toggle at once, and the other end must see the
+# reset through its ready synchronizer no later than the toggle, which passes
+# one flop more. That holds while the reset reaches the first stage in less
+# than a period of the receiving clock, so the path gets half a core period.
+set ready_delay [expr {$core_period / 2}]
+set_max_delay $ready_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_apb.u_core_ready.stage1*/D}]
+# same bound into the core end
+set_max_delay $ready_delay -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_pins {u_apb.u_apb_ready.stage1*/D}]
+
 # asynchronous resets
 set resets [get_ports {core_rst_n apb_presetn}]
 # Both resets are asserted at any time and released through the reset

@@ -1,7 +1,9 @@
 module acq_apb (
   // apb side
   input  logic        apb_pclk,
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        apb_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -15,7 +17,9 @@ module acq_apb (
 
   // core side
   input  logic        core_clk,
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        core_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   output logic        access_valid,
   output logic        access_write,
   output logic [15:2] access_addr,
@@ -27,6 +31,7 @@ module acq_apb (
 
   logic        core_ready;
   logic        ack_sync;
+  logic        ack_delayed;
   logic        start;
   logic        pending;
   logic        req_toggle;
@@ -36,6 +41,7 @@ module acq_apb (
 
   logic        apb_ready;
   logic        req_sync;
+  logic        req_delayed;
   logic        req_seen;
   logic        outstanding;
   logic        take;
@@ -44,12 +50,14 @@ module acq_apb (
   logic        response_error;
 
   // other domain's reset, seen in each domain
+  // The reset of the other domain is sampled as data, so each end is cleared
+  // only at an edge of its own clock.
   acq_sync #(
     .RESET_VALUE (1'b0)
   ) u_core_ready (
     .clk   (apb_pclk),
-    .rst_n (core_rst_n),
-    .d     (1'b1),
+    .rst_n (apb_rst_n),
+    .d     (core_rst_n),
     .q     (core_ready)
   );
 
@@ -57,8 +65,8 @@ module acq_apb (
     .RESET_VALUE (1'b0)
   ) u_apb_ready (
     .clk   (core_clk),
-    .rst_n (apb_rst_n),
-    .d     (1'b1),
+    .rst_n (core_rst_n),
+    .d     (apb_rst_n),
     .q     (apb_ready)
   );
 
@@ -80,6 +88,25 @@ module acq_apb (
     .d     (req_toggle),
     .q     (req_sync)
   );
+
+  // toggles one flop behind the ready synchronizers
+  // A reset clears the toggles of its own end at once, so the other end must
+  // see that reset first; the extra flop holds each toggle back by one edge.
+  always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      ack_delayed <= 1'b0;
+    end else begin
+      ack_delayed <= ack_sync;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      req_delayed <= 1'b0;
+    end else begin
+      req_delayed <= req_sync;
+    end
+  end
 
   // apb end: in reset pready and pslverr are high, so an access ends at once
   // with an error; an access phase that ends in this cycle starts nothing
@@ -105,7 +132,7 @@ module acq_apb (
       req_toggle  <= ~req_toggle;
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
-    end else if (pending && ack_sync == req_toggle) begin
+    end else if (pending && ack_delayed == req_toggle) begin
       pending     <= 1'b0;
       apb_pready  <= 1'b1;
       apb_pslverr <= response_error;
@@ -125,7 +152,7 @@ module acq_apb (
   end
 
   // core end
-  assign take = apb_ready & ~outstanding & (req_sync != req_seen);
+  assign take = apb_ready & ~outstanding & (req_delayed != req_seen);
 
   // apb_ready low is a synchronous clear of this end; an access already
   // handed to the registers still completes there, but its answer is dropped
@@ -140,7 +167,7 @@ module acq_apb (
       if (!apb_ready) begin
         req_seen <= 1'b0;
       end else if (take) begin
-        req_seen <= req_sync;
+        req_seen <= req_delayed;
       end
       if (take) begin
         outstanding <= 1'b1;

@@ -16,7 +16,7 @@ reason = "scan chains are stitched after global placement; scan_en and scan_mode
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.req_toggle", "u_apb.ack_toggle"]
-reason = "request and acknowledge toggles of the APB handshake, each through a two-flop synchronizer"
+reason = "request and acknowledge toggles of the APB handshake, each through a two-flop synchronizer and one more flop of the receiving domain"
 
 [[crossing]]
 scheme = "qualified"
@@ -35,9 +35,9 @@ modes = ["func"]
 reason = "each reset port reaches only its domain's two-flop reset synchronizer"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_core_reset.stage2", "u_apb_reset.stage2"]
-reason = "each domain's synchronized reset clears the other domain's ready synchronizer at once and is released through its two flops"
+reason = "each domain's synchronized reset is sampled as data by the other domain's ready synchronizer, whose output clears that domain's end of the bridge at an edge of its own clock"
 
 [[crossing]]
 scheme = "other"
