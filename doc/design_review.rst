@@ -87,8 +87,7 @@ Bench runs are named by their ``test`` argument, and the cases of
        access during a core reset has no effect or hangs the bus.
      - high
      - Either reset clears both ends of the bridge, in the form given in
-       R2-2. An access during a core reset ends at once with
-       ``apb_pslverr``.
+       R2-2. An access during a core reset ends with ``apb_pslverr``.
      - ``test=core_reset``, ``test=apb_reset``, ``test=resets``
    * - DR-6
      - ``report_ready`` is held low past the next pass start. The tracker
@@ -168,12 +167,15 @@ Bench runs are named by their ``test`` argument, and the cases of
        the logic that they feed still runs in the other domain. Part of its
        flops can then take a strobe as high and part as low.
      - high
-     - Each domain receives the other domain's reset through a two-flop
-       synchronizer, used as a synchronous clear of its own end of the
-       bridge only. Toggles that leave the bridge lag that clear by one
-       stage, and held address and data have no reset. The minimum reset
+     - Each domain samples the other domain's synchronized reset through a
+       two-flop synchronizer of its own clock, cleared by its own reset and
+       used as a synchronous clear of its own end of the bridge only. Each
+       toggle passes one flop more than that synchronizer in the receiving
+       domain, so a toggle cleared by a reset arrives no earlier than the
+       clear, and held address and data have no reset. The minimum reset
        length includes these stages.
-     - ``test=apb_reset``, ``test=core_reset``, ``test=resets``
+     - ``test=apb_reset``, ``test=core_reset``, ``test=resets``, the
+       bridge's own reset bench (``make bridge-reset``)
    * - R2-3
      - An interrupt raised only after the eight reports are taken deadlocks
        a DSP that waits for the interrupt before it takes a report.

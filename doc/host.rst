@@ -27,11 +27,11 @@ Handshake
 The APB end takes an access at the edge that ends its setup phase. It stores
 the address, direction and write data in holding registers, inverts the
 request toggle and holds ``apb_pready`` low. The core end sees the toggle
-through a two-flop synchronizer, copies the held access into its own
+through a two-flop synchronizer and one more flop, copies the held access into its own
 registers and passes it to ``acq_regs`` as a one-cycle strobe. When
 ``acq_regs`` answers, the core end stores the read data and the error flag
 and sets the acknowledge toggle equal to the request. The APB end sees the
-acknowledge through its own two-flop synchronizer, loads ``apb_prdata`` and
+acknowledge through its own two-flop synchronizer and one more flop, loads ``apb_prdata`` and
 ``apb_pslverr`` from the stored answer and raises ``apb_pready`` for the
 last cycle of the access. Every value that crosses is held from before its
 toggle changes until the other side has answered, and the holding registers
@@ -47,14 +47,14 @@ following counts were measured with ``core_clk`` at 13.333 ns and
 =============================================  ===========
 Access                                         Wait states
 =============================================  ===========
-register read or write, SRAM window write      4 or 5
-SRAM window read                               6
-refused in ``acq_regs``                        as above
+register read or write, SRAM window write      5 or 6
+SRAM window read                               7 or 8
+refused in ``acq_regs``                        5 or 6
 any access while the core domain is not ready  0
 =============================================  ===========
 
 On the core side an access takes these cycles of ``core_clk`` from the edge
-that changes the synchronized request:
+at which the request toggle leaves the extra flop:
 
 =====  =========================================================
 Cycle  Action
@@ -74,55 +74,76 @@ the sense of :doc:`interface`.
 Resets
 ~~~~~~
 
-Each domain receives the other domain's synchronized reset through an
-``acq_sync`` whose flops it clears asynchronously, so each end sees the other
-domain enter reset as soon as the pin falls, and sees it leave two edges of
-its own clock after the other domain's synchronizer has released. The output
-is used as a synchronous clear of that end only. The toggle that leaves a
-cleared end returns to 0 at its first edge and reaches the other end through
-two flops, one stage after the other end already sees the reset, so a toggle
-in flight never arrives after the clear. No flop of the bridge is cleared
-asynchronously by the other domain's reset.
+Each end samples the other domain's synchronized reset through an
+``acq_sync`` of its own clock (``u_core_ready`` on ``apb_pclk``,
+``u_apb_ready`` on ``core_clk``), which its own reset clears. The output is
+used as a synchronous clear of that end only, so the end changes only at an
+edge of its own clock. A reset clears the toggle of its own end at once, and
+the other end receives that toggle through its two-flop synchronizer and the
+extra flop, one stage behind the clear. The constraints bound the path from
+each synchronized reset to the first flop of the other end's ``acq_sync`` at
+half a core period, less than a period of either clock, so that the clear
+and the cleared toggle reach the receiving end in that order even when a
+first flop resolves late.
 
 =====================  ===================================  ================================
 Event                  APB end                              Core end
 =====================  ===================================  ================================
-``core_rst_n`` low     cleared from its next edge; a        reset
-                       waiting access and every new one
-                       end at once with ``apb_pslverr``;
+``core_rst_n`` low     cleared at the third edge after the  reset
+                       fall; a waiting access and every
+                       new one end with ``apb_pslverr``;
                        request toggle to 0
-``apb_presetn`` low    reset; ``apb_pready`` and            cleared from its next edge;
-                       ``apb_pslverr`` high, so every       request seen and acknowledge to
-                       access ends at once with an error    0; an access already passed to
-                                                            ``acq_regs`` completes there and
-                                                            its answer is dropped
+``apb_presetn`` low    reset; ``apb_pready`` and            cleared at the third edge after
+                       ``apb_pslverr`` high, so every       the fall; request seen and
+                       access ends at once with an error    acknowledge to 0; an access
+                                                            already passed to ``acq_regs``
+                                                            completes there and its answer
+                                                            is dropped
 =====================  ===================================  ================================
 
+Edges are counted from the fall, the first being the one at which the
+synchronizer's first flop samples the reset, and each count grows by one
+when that flop resolves late. An access whose setup phase ends before the APB end is
+cleared is taken as usual and then ends with ``apb_pslverr`` at the edge
+after the clear, so an access waiting when ``core_rst_n`` falls ends no
+later than the fourth ``apb_pclk`` edge after the fall. This holds also
+when ``acq_regs`` had already executed it. Only an access whose acknowledge
+toggle had changed before the fall may complete instead, with its own
+answer.
+
 While a reset has not yet passed the synchronizers after its release, the
-end concerned still behaves as in reset, so an access whose setup phase falls
-in the first cycles after ``apb_presetn`` or ``core_rst_n`` rises ends at once
-with ``apb_pslverr`` and has no effect. An error that the bridge gives during
-a reset is not written to ``ERROR``. An access ends with an error in the same
-way when ``core_rst_n`` falls while it waits, even when ``acq_regs`` had
-already executed it.
+end concerned still behaves as in reset. After ``apb_presetn`` rises, the
+APB end leaves reset at the second ``apb_pclk`` edge and sees the core
+ready two edges later, so an access whose setup phase ends at one of the
+next four edges is refused. After ``core_rst_n`` rises, the core leaves
+reset at the second ``core_clk`` edge, and an access whose setup phase ends
+up to the second ``apb_pclk`` edge after that is refused. A refused access
+ends at once with ``apb_pslverr``, reads 0 and has no effect, and an error
+that the bridge gives during a reset is not written to ``ERROR``.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-Each reset must be held low for 8 cycles of ``apb_pclk`` (320 ns, 24 cycles
-of ``core_clk``) with both clocks running. The contributions are counted in
-the slower clock:
+A reset must last until the other end is cleared, so that its own end,
+whose synchronizers it holds at 0, finds the other end's toggle at 0 after
+the release. The minimum in the Resets section of :doc:`specification`
+covers these steps:
 
-==================================================  ===========================
-Step                                                Cycles of ``apb_pclk``
-==================================================  ===========================
-other end cleared at its first edge                 1
-toggle of the cleared end back to 0                 1
-that toggle through the two flops of the reset end  2
-own reset synchronizer, release of its two flops    2
-longest pipeline emptied under reset                2 (6 cycles of ``core_clk``)
-total                                               8
-==================================================  ===========================
+==============================================  ====================  ===================
+Step                                            ``core_rst_n``        ``apb_presetn``
+==============================================  ====================  ===================
+first edge, first flop of the other end's       1 of ``apb_pclk``     1 of ``core_clk``
+synchronizer
+second flop                                     1                     1
+edge that clears the other end                  1                     1
+first flop resolving late                       1                     1
+longest pipeline emptied                        6 of ``core_clk``     none
+needed                                          4 of ``apb_pclk``,    4 of ``core_clk``
+                                                6 of ``core_clk``
+==============================================  ====================  ===================
+
+The minimum holds twice the ``apb_pclk`` cycles and four times the
+``core_clk`` cycles that are needed.
 
 Registers
 ---------
@@ -142,7 +163,9 @@ Access              Effect
 ``IRQ_STATUS``      write 1 to clear; an event in the same cycle wins
 write
 ``GRID_SAT`` write  ``grid_saturated_clear`` pulses for one cycle for every
-                    bit written 1; the read value is the engine's flags
+                    bit written 1, in the cycle after the execute cycle; a
+                    saturation in that cycle keeps its flag; the read value
+                    is the engine's flags
 window access       one request on ``host_*`` in the cycle after the execute
                     cycle; a read takes ``rdata`` of the addressed wrapper at
                     the end of the fourth cycle after the request; a replica
@@ -161,8 +184,9 @@ When several causes apply, the first of this list is recorded:
 4. ``REPORTS_PENDING`` for ``START``.
 5. ``LATE_WINDOW`` for ``START``.
 
-``irq`` is a register loaded with ``|(IRQ_STATUS & IRQ_ENABLE)``, so it follows
-a change of either register by one cycle.
+``irq`` is a register loaded with the next value of
+``|(IRQ_STATUS & IRQ_ENABLE)``, so it changes at the same edge as either
+register.
 
 ``FREQ``, ``RATE`` and ``ROT`` of the hypothesis on the engine's ``hyp`` reach
 the engine through a multiplexer without a register, and the engine
@@ -189,8 +213,9 @@ Capture
 ``sample_data`` and ``sample_valid`` are registered at the port in
 ``acq_capture``. ``SAMPLE_COUNT`` counts the valid samples that have left
 this port register, so a valid sample in the port register carries the
-number ``SAMPLE_COUNT`` of that cycle, and the first sample after a core reset
-has number 0. The start check compares ``WINDOW_START`` with this count in
+number ``SAMPLE_COUNT`` of that cycle. After ``core_rst_n`` rises, samples
+are taken from the third rising edge of ``core_clk``, and the first has
+number 0. The start check compares ``WINDOW_START`` with this count in
 the execute cycle of the ``START`` write.
 
 The sample and its match bit (number equal to ``WINDOW_START``) then move
@@ -259,15 +284,15 @@ Report timing
 ~~~~~~~~~~~~~
 
 Report 0 is shown, ``report_valid`` rises and ``IRQ_STATUS.REPORTS`` is set
-at the same edge, the one that raises ``track_done``. ``irq`` follows one cycle
-later when enabled. The engine drops ``busy`` one cycle after ``track_done``,
+at the same edge, the one that raises ``track_done``. ``irq`` rises at the
+same edge when ``REPORTS`` is enabled. The engine drops ``busy`` one cycle after ``track_done``,
 and ``STATUS.REPORTS_PENDING`` equals ``report_valid``, so no ``START`` can
 slip between the end of the search and the reports.
 
 After a transfer of report i, report i + 1 is shown in the next cycle, so
 eight reports leave in eight cycles when ``report_ready`` stays high. After
 the transfer of report 7, ``report_valid`` falls, and ``IRQ_STATUS.ACCEPTED``
-is set two cycles after the transfer cycle. The saturation bit of each report
+is set at the edge that ends the transfer cycle. The saturation bit of each report
 is the engine's flag of its grid at the edge that stores peak 7, the lag
 field is ``(LAG_BASE + t) mod 512`` with ``LAG_BASE`` taken at
 ``track_start``, and the pass field is the count of starts before this one.

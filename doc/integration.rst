@@ -205,7 +205,8 @@ Clock          func          shift          Registers
 
 The two clocks are asynchronous, and the top needs no phase or frequency
 relation between them. Every signal between the domains crosses through a
-two-flop synchronizer inside the block. The block builds its own clock tree
+two-flop synchronizer inside the block. ``apb_pclk`` may stop between
+accesses, and the core, the report port and ``irq`` go on meanwhile. The block builds its own clock tree
 on each clock. The insertion delay from ``core_clk`` to the port registers
 is part of the Liberty models, and the top must clock the decimator's
 output registers and the DSP's input registers in step with it, since the
@@ -217,17 +218,17 @@ Resets
 
 ``core_rst_n`` and ``apb_presetn`` are asynchronous and active low, and the
 top may assert either one alone or both in any order. Each must be held low
-for at least 8 cycles of ``apb_pclk`` (320 ns, or 24 cycles of
-``core_clk``), and both clocks must keep running meanwhile, because each
-domain clears its end of the APB bridge from the other domain's reset
+for at least 8 cycles of ``apb_pclk`` and 24 cycles of ``core_clk`` (320 ns
+at the nominal clocks), and both clocks must keep running meanwhile, because
+each domain clears its end of the APB bridge from the other domain's reset
 through a synchronizer. The release needs no relation to either clock,
 since it is synchronized inside the block.
 
 While ``core_rst_n`` is low the sample bus is ignored, ``report_valid`` and
-``irq`` are low, and every APB access ends at once with ``apb_pslverr``.
-That lasts until the release has passed the synchronizers, so firmware
-that runs right after a core reset should poll ``STATUS`` until it reads
-without an error. ``apb_presetn`` alone leaves the core, a running pass
+``irq`` are low, and every APB access ends with ``apb_pslverr``, at once
+from the third ``apb_pclk`` edge after the fall. That lasts until the
+release has passed the synchronizers, so firmware that runs right after a
+core reset should poll ``STATUS`` until it reads without an error. ``apb_presetn`` alone leaves the core, a running pass
 and the report port as they are. The full rules are in the Resets section
 of :doc:`specification`.
 

@@ -60,7 +60,8 @@ Reset values are 0 unless given.
 Offset  Name              Access  Fields
 ======  ================  ======  =================================================
 0x000   ``ID``            RO      0x00AC0001
-0x004   ``CTRL``          WO      bit 0 ``START``: write 1 to start a pass
+0x004   ``CTRL``          WO      bit 0 ``START``: write 1 to start a pass;
+                                  reads 0 without an error
 0x008   ``STATUS``        RO      bit 0 ``BUSY``, bit 1 ``REPORTS_PENDING``,
                                   bit 2 ``CORE_READY`` (always 1 when read)
 0x00C   ``ERROR``         RW      bits 2:0 cause of the last refused access;
@@ -137,8 +138,14 @@ without an error while no pass runs, and give ``BUSY`` while one does.
 
 While either domain is in reset, or has not yet seen the release of either
 reset through its synchronizers, every access ends at once with
-``apb_pslverr``, has no effect and does not write ``ERROR``. An access in the
-first one or two cycles after a reset is released is refused in this way.
+``apb_pslverr``, reads 0, has no effect and does not write ``ERROR``. After
+``apb_presetn`` rises, an access whose setup phase ends at one of the next
+four ``apb_pclk`` edges is refused in this way, and after ``core_rst_n``
+rises, one whose setup phase ends up to the second ``apb_pclk`` edge after
+the second ``core_clk`` edge. Later accesses are executed. An access that
+waits when ``core_rst_n`` falls ends with ``apb_pslverr`` no later than the
+fourth ``apb_pclk`` edge after the fall, unless it completes with its own
+answer before that.
 
 Requests that meet
 ------------------
@@ -156,8 +163,8 @@ APB register write during a pass                refused with ``BUSY``, except ``
 ``START`` while reports wait                    refused with ``REPORTS_PENDING``; the reports
                                                 and ``report_data`` are untouched
 ``START`` whose window has begun                refused with ``LATE_WINDOW``
-``GRID_SAT`` clear in the cycle of a new        the flag stays set
-saturation
+``GRID_SAT`` clear and a new saturation in the   the flag stays set
+cycle after the clear is taken
 ``IRQ_STATUS`` clear in the cycle of a new      the status bit stays set
 event
 butterfly read and write of one bank            they never meet on one word: within a stage

@@ -333,34 +333,44 @@ its own domain through ``acq_reset_sync`` (asserted at once, released after
 two edges of the domain's clock). In ``scan_mode`` the synchronizers are
 bypassed and the raw pins reset the logic.
 
-The APB bridge is cleared from both sides. Each domain also receives the
-other domain's reset through a two-flop synchronizer, which is used as a
-synchronous clear of that domain's end of the bridge only. Flops that leave
-the bridge toggle one stage after that clear, so no toggle is left half way
-and no held access is replayed. Held address and data have no reset.
+The APB bridge is cleared from both sides. Each domain samples the other
+domain's synchronized reset through a two-flop synchronizer of its own
+clock, which its own reset clears and which is used as a synchronous clear
+of that domain's end of the bridge only, so each end is cleared at an edge
+of its own clock. A reset clears its own end's toggle at once, and each
+toggle passes one flop more than that synchronizer in the receiving domain,
+so the toggle never arrives before the clear. No toggle is left half way and
+no held access is replayed. Held address and data have no reset.
 
 ``core_rst_n`` alone
    Every core register takes its reset value. A running pass and any waiting
    reports are dropped, ``report_valid`` and ``irq`` are low, and the sample
-   counter restarts at zero. SRAM contents are kept but no longer trusted.
-   The APB side receives ``core_rst_n`` through its own reset synchronizer,
-   so it sees the core in reset as soon as the pin falls, and an access then
-   ends at once with ``apb_pslverr``. This holds until the release has passed
-   both synchronizers.
+   counter restarts at zero. SRAM contents are kept, except a word whose
+   window write the reset cut, which holds the old or the new word, and the
+   capture SRAM and the grids of a cut pass, which are unknown. The APB end
+   is cleared at the third ``apb_pclk`` edge after the pin falls, and from
+   then on every access ends at once with ``apb_pslverr``. An access that
+   waits at that edge ends with ``apb_pslverr`` too, unless its answer had
+   already left the core, and then it completes with that answer. This holds
+   until the release has passed both synchronizers.
 
 ``apb_presetn`` alone
-   The APB side returns to idle. While ``apb_presetn`` is low an access
-   ends at once with ``apb_pslverr``, so none is accepted. An access that the
-   core had already taken completes there, and its answer is dropped.
-   Core registers, a running pass and the report port are not affected.
+   The APB end returns to idle at once, and while ``apb_presetn`` is low an
+   access ends at once with ``apb_pslverr``, so none is accepted. The core
+   end is cleared at the third ``core_clk`` edge after the pin falls. An
+   access that the core had already taken completes there, and its answer
+   is dropped. Core registers, a running pass and the report port are not
+   affected.
 
 Both together
    Both domains take their reset values.
 
-Each reset must be held low for at least 8 cycles of ``apb_pclk``
-(320 ns, or 24 cycles of ``core_clk``) with both clocks running. That covers
-the two-flop synchronizers of either domain, the cross clears and the
-toggle stage behind them, and the longest pipeline (the butterfly, 6 cycles).
+Each reset must be held low for at least 8 cycles of ``apb_pclk`` and 24
+cycles of ``core_clk`` (320 ns at the nominal clocks), with both clocks
+running. That covers the clear of the other end through its synchronizer
+and the longest pipeline (the butterfly, 6 cycles), with margin. The counts
+are in :doc:`host`.
+
 No port accepts a transfer while the logic behind it is in reset: samples
 are ignored and ``report_valid`` is low during ``core_rst_n``, and APB
 accesses end with an error.
