@@ -86,9 +86,9 @@ set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 # one flop more. That holds while the reset reaches the first stage in less
 # than a period of the receiving clock, so the path gets half a core period.
 set ready_delay [expr {$core_period / 2}]
-set_max_delay $ready_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_apb.u_core_ready.stage1*/D}]
+set_max_delay $ready_delay -ignore_clock_latency -from [get_cells {u_core_reset.stage2*}] -to [get_pins {u_apb.u_core_ready.stage1*/D}]
 # same bound into the core end
-set_max_delay $ready_delay -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_pins {u_apb.u_apb_ready.stage1*/D}]
+set_max_delay $ready_delay -ignore_clock_latency -from [get_cells {u_apb_reset.stage2*}] -to [get_pins {u_apb.u_apb_ready.stage1*/D}]
 
 # asynchronous resets
 set resets [get_ports {core_rst_n apb_presetn}]
