@@ -13,7 +13,7 @@ LOGS := $(BUILD)/logs
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/acq_func.sdc constraints/acq_shift.sdc
 
-.PHONY: all flow views synth floorplan pdn place cts groute route fix finish eco check-floorplan check-floorplan-eco eco-count port-slack early ci ci-function ci-flow picture congestion-map signoff signoff-base signoff-eco signoff-scripts signoff-scripts-eco views-handoff views-handoff-eco check-handoff check-handoff-eco clean FORCE
+.PHONY: all flow views synth floorplan pdn place cts groute route fix finish eco check-floorplan check-floorplan-eco eco-count port-slack early ci ci-function ci-flow ci-bridge picture congestion-map signoff signoff-base signoff-eco signoff-scripts signoff-scripts-eco views-handoff views-handoff-eco check-handoff check-handoff-eco clean FORCE
 all: flow
 flow: finish
 
@@ -162,13 +162,16 @@ early: $(BUILD)/4_place.odb
 
 # checks of every landing: the function checks and the flow run side by side
 ci:
-	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) -j3 ci-function ci-flow ci-bridge
 
 ci-function:
 	signoff run signoff/acq.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
 ci-flow:
 	$(MAKE) check-floorplan early
+
+ci-bridge:
+	scripts/bridge_reset.sh -o build/ci/bridge_reset
 
 # sign-off: the command, then the checks that it does not make
 # Every check runs, and the target fails at the end if any of them failed.
@@ -194,6 +197,7 @@ signoff-eco: $(ECO_FINAL)
 
 signoff-scripts: $(FINAL)
 	status=0; \
+	scripts/bridge_reset.sh -o $(BUILD)/bridge_reset || status=1; \
 	scripts/scan_shift.sh $(BUILD)/6_final.v $(BUILD)/scan_chains.txt $(BUILD)/scan_shift || status=1; \
 	scripts/reset_x.sh -o $(BUILD)/reset_x/synth $(BUILD)/1_synth.v || status=1; \
 	scripts/reset_x.sh -o $(BUILD)/reset_x/final $(BUILD)/6_final.v || status=1; \

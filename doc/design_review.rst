@@ -174,8 +174,8 @@ Bench runs are named by their ``test`` argument, and the cases of
        domain, so a toggle cleared by a reset arrives no earlier than the
        clear, and held address and data have no reset. The minimum reset
        length includes these stages.
-     - ``test=apb_reset``, ``test=core_reset``, ``test=resets``, the
-       bridge's own reset bench (``make bridge-reset``)
+     - ``test=apb_reset``, ``test=core_reset``, ``test=resets``,
+       ``scripts/bridge_reset.sh``
    * - R2-3
      - An interrupt raised only after the eight reports are taken deadlocks
        a DSP that waits for the interrupt before it takes a report.

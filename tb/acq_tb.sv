@@ -385,6 +385,10 @@ module acq_tb;
   real    setup_ns = 0.0;
   bit     master_ignores_reset = 1'b0;
 
+  // reset history for the wait-state rules
+  int     reset_falls = 0;
+  real    ready_edge_ns = 0.0;
+
   // one process drives every transfer, which keeps the callers small
   bit          request_pending = 1'b0;
   bit          request_write = 1'b0;
@@ -421,6 +425,8 @@ module acq_tb;
     bit ready;
     bit error;
     logic [31:0] data;
+    int falls;
+    bit quiet;
     rdata = '0;
     refused = 1'b0;
     waits = 0;
@@ -431,6 +437,8 @@ module acq_tb;
       return;
     end
     setup_ns = $realtime;
+    falls = reset_falls;
+    quiet = core_rst_n && apb_presetn;
     #(DRIVE_DELAY);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
@@ -469,8 +477,8 @@ module acq_tb;
         break;
       end
       waits++;
-      if (waits == 7) begin
-        fail($sformatf("access to %h took more than 6 wait states", address));
+      if (waits == 9) begin
+        fail($sformatf("access to %h took more than 8 wait states", address));
       end
       if (waits > 64) begin
         fail($sformatf("access to %h not answered after 64 cycles", address));
@@ -479,11 +487,37 @@ module acq_tb;
       end
     end
     last_transfer_ns = $realtime;
+    if (started && !aborted && quiet && falls == reset_falls) begin
+      check_waits(write, address, refused, waits);
+    end
     #(DRIVE_DELAY);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_idle_values();
   endtask
+
+  // wait states of an access that no reset met
+  function automatic void check_waits(bit write, logic [15:0] address, bit refused, int waits);
+    bit window;
+    string access;
+    window = address >= CAPTURE_WINDOW && address < 16'h3000 || address >= GRID_WINDOW && address < 16'h6000;
+    if (write) begin
+      access = $sformatf("write to %h", address);
+    end else begin
+      access = $sformatf("read of %h", address);
+    end
+    if (refused) begin
+      access = {access, ", refused,"};
+    end
+    if (setup_ns + APB_PERIOD < ready_edge_ns + APB_PERIOD / 2.0) begin
+      check(refused && waits == 0, $sformatf("access to %h before the core domain was seen ready: pslverr %0d after %0d wait states",
+                                             address, refused, waits));
+    end else if (!write && window && !refused) begin
+      check(waits == 7 || waits == 8, $sformatf("window %s took %0d wait states", access, waits));
+    end else begin
+      check(waits == 5 || waits == 6, $sformatf("%s took %0d wait states", access, waits));
+    end
+  endfunction
 
   // between transfers the bus carries anything
   function automatic void apb_idle_values();
@@ -623,9 +657,35 @@ module acq_tb;
     apb_settled = 1'b1;
   endtask
 
+  // the last apb_pclk edge after a release at which the core domain is not yet seen ready
+  task automatic note_ready_edge(bit core, bit apb);
+    real core_side_ns;
+    real apb_side_ns;
+    int falls;
+    core_side_ns = 0.0;
+    apb_side_ns = 0.0;
+    falls = reset_falls;
+    fork
+      if (core) begin
+        repeat (2) @(posedge core_clk);
+        repeat (2) @(posedge apb_pclk);
+        core_side_ns = $realtime;
+      end
+      if (apb) begin
+        repeat (4) @(posedge apb_pclk);
+        apb_side_ns = $realtime;
+      end
+    join
+    if (falls == reset_falls) begin
+      ready_edge_ns = core_side_ns > apb_side_ns ? core_side_ns : apb_side_ns;
+    end
+  endtask
+
   // resets
   task automatic reset_pulse(bit core, bit apb);
     apb_settled = 1'b0;
+    reset_falls++;
+    ready_edge_ns = 1.0e30;
     if (core) begin
       core_rst_n = 1'b0;
       sample_enable = 1'b0;
@@ -638,6 +698,9 @@ module acq_tb;
     #(RESET_LENGTH);
     core_rst_n = 1'b1;
     apb_presetn = 1'b1;
+    fork
+      note_ready_edge(core, apb);
+    join_none
     if (core) begin
       report_queue.delete();
       transfer_cycles.delete();
@@ -907,9 +970,13 @@ module acq_tb;
     int attempts;
     core_rst_n = 1'b0;
     apb_presetn = 1'b0;
+    ready_edge_ns = 1.0e30;
     #400;
     core_rst_n = 1'b1;
     apb_presetn = 1'b1;
+    fork
+      note_ready_edge(1'b1, 1'b1);
+    join_none
     started = 1'b1;
     reset_shadow();
     apb_cycles(2);

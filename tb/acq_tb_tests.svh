@@ -21,17 +21,23 @@
     length = last_transfer_ns - setup_ns;
   endtask
 
-  // a register write with a reset asserted offset ns after its setup edge
-  task automatic write_with_reset(logic [15:0] address, logic [31:0] data, real offset, bit core, bit apb,
-                                  output bit completed, output real asserted_ns, output real ended_ns);
-    logic [31:0] rdata;
+  // outcomes of accesses that waited when core_rst_n fell
+  int  reset_ends_refused = 0;
+  int  reset_ends_answered = 0;
+  real reset_ends_latest_ns = 0.0;
+
+  // an access with a reset asserted offset ns after its setup edge
+  task automatic access_with_reset(bit write, logic [15:0] address, logic [31:0] wdata, real offset, bit core, bit apb,
+                                   output bit completed, output logic [31:0] rdata, output real asserted_ns, output real ended_ns);
     bit refused;
     int waits;
     bit aborted;
+    real start_ns;
     fork
       begin
-        apb_transfer(1'b1, address, data, rdata, refused, waits, aborted);
+        apb_transfer(write, address, wdata, rdata, refused, waits, aborted);
         ended_ns = aborted ? $realtime : last_transfer_ns;
+        start_ns = setup_ns + APB_PERIOD;
       end
       begin
         @(posedge apb_pclk);
@@ -40,16 +46,47 @@
         reset_pulse(core, apb);
       end
     join
-    completed = !refused && !aborted && ended_ns < asserted_ns;
+    completed = !refused && !aborted;
 
-    // only an answer already on the port at the first edge may still end without an error
+    // the apb end is cleared at the third apb_pclk edge after the fall, and the access then ends at the
+    // next one; only an access whose answer had already left the core may end without an error
     if (core && !aborted && ended_ns > asserted_ns) begin
-      check(ended_ns - asserted_ns <= 2.0 * APB_PERIOD,
+      check(ended_ns - asserted_ns <= 4.0 * APB_PERIOD,
             $sformatf("access to %h ended %0.1f ns after core_rst_n fell", address, ended_ns - asserted_ns));
-      check(refused || ended_ns - asserted_ns < APB_PERIOD,
-            $sformatf("access to %h waiting when core_rst_n fell ended without pslverr %0.1f ns later", address, ended_ns - asserted_ns));
+      check(refused || start_ns < asserted_ns,
+            $sformatf("access to %h that started after core_rst_n fell ended without pslverr", address));
+      if (refused) begin
+        reset_ends_refused++;
+      end else begin
+        reset_ends_answered++;
+      end
+      if (ended_ns - asserted_ns > reset_ends_latest_ns) begin
+        reset_ends_latest_ns = ended_ns - asserted_ns;
+      end
     end
   endtask
+
+  task automatic write_with_reset(logic [15:0] address, logic [31:0] data, real offset, bit core, bit apb,
+                                  output bit completed, output real asserted_ns, output real ended_ns);
+    logic [31:0] rdata;
+    access_with_reset(1'b1, address, data, offset, core, apb, completed, rdata, asserted_ns, ended_ns);
+  endtask
+
+  // ID is constant, so a read that a reset meets either ends with pslverr or returns it
+  task automatic id_read_with_reset(real offset, bit core, bit apb);
+    logic [31:0] data;
+    bit completed;
+    real asserted_ns;
+    real ended_ns;
+    access_with_reset(1'b0, REG_ID, '0, offset, core, apb, completed, data, asserted_ns, ended_ns);
+    check(!completed || data === ID_VALUE,
+          $sformatf("ID read %0.1f ns into the access returned %h without pslverr", offset, data));
+  endtask
+
+  function automatic void report_reset_ends();
+    $display("accesses waiting at core_rst_n: %0d ended with pslverr, %0d with their answer, the latest %0.1f ns after the fall",
+             reset_ends_refused, reset_ends_answered, reset_ends_latest_ns);
+  endfunction
 
   task automatic arm_window(longint first, int base);
     window_base = base;
@@ -515,12 +552,14 @@
     read_check(REG_STATUS, STATUS_BUSY, "STATUS before the reset");
     sample_during_reset = 1'b1;
     #($urandom_range(999) * core_period / 1000.0);
+    asserted_ns = $realtime;
     fork
       reset_pulse(1'b1, 1'b0);
       begin
         apb_transfer(1'b0, REG_STATUS, '0, data, refused, waits, aborted);
-        check(refused && waits == 0 && data == 0, $sformatf("access during core_rst_n: pslverr %0d after %0d waits, data %h",
-                                                            refused, waits, data));
+        check(refused && data == 0 && last_transfer_ns - asserted_ns <= 4.0 * APB_PERIOD,
+              $sformatf("access during core_rst_n: pslverr %0d after %0d waits, %0.1f ns after the fall, data %h",
+                        refused, waits, last_transfer_ns - asserted_ns, data));
       end
     join
     sample_during_reset = 1'b0;
@@ -586,6 +625,18 @@
                    "capture word after samples that follow a reset during START");
       end
     end
+
+    // an ID read with the reset in every core cycle of the read and of the cycle after it
+    start_group("core reset during an ID read");
+    apb_read(REG_ID, data);
+    length = last_transfer_ns - setup_ns;
+    for (int k = 0; k < int'((length + APB_PERIOD) / core_period) + 1; k++) begin
+      real offset;
+      offset = (k + $urandom_range(900, 100) / 1000.0) * core_period;
+      id_read_with_reset(offset, 1'b1, 1'b0);
+      first_access_after_reset($sformatf("after a reset %0.1f ns into an ID read", offset));
+    end
+    report_reset_ends();
 
     start_group("pass after core resets");
     apb_write(REG_IRQ_ENABLE, 1);
@@ -759,6 +810,7 @@
     for (int iteration = 0; iteration < 6; iteration++) begin
       int state;
       int kind;
+      int access_kind;
       int count;
       int taken;
       bit core;
@@ -809,12 +861,16 @@
         end
       endcase
 
-      // half of the resets meet a write in flight
+      // a third of the resets meet a write in flight and a third an ID read
       target = REG_IRQ_ENABLE;
       old_value = shadow[target];
       new_value = $urandom;
-      if ($urandom_range(1)) begin
+      access_kind = $urandom_range(2);
+      if (access_kind == 0) begin
         write_with_reset(target, new_value, $urandom_range(999) * length / 1000.0, core, apb, completed, asserted_ns, ended_ns);
+      end else if (access_kind == 1) begin
+        id_read_with_reset($urandom_range(999) * length / 1000.0, core, apb);
+        new_value = old_value;
       end else begin
         #($urandom_range(40000) / 1000.0);
         reset_pulse(core, apb);
@@ -891,6 +947,13 @@
         read_check(REG_ERROR, 0, "ERROR after a reset during a write");
       end
     end
+
+    start_group("core_rst_n during an ID read");
+    for (int i = 0; i < 12; i++) begin
+      id_read_with_reset($urandom_range(999, 1) * (length + APB_PERIOD) / 1000.0, 1'b1, 1'b0);
+      first_access_after_reset("after core_rst_n during an ID read");
+    end
+    report_reset_ends();
 
     start_group("pass after the resets");
     apb_write(REG_IRQ_ENABLE, 1);
