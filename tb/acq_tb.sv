@@ -322,6 +322,8 @@ module acq_tb;
   int          sample_wait = 0;
   int          sample_phase = 0;
   int          sample_holdoff = 0;
+  int          release_edges = 0;
+  int          release_pulse_edge = 0;
   bit          window_armed = 1'b0;
   longint      window_first = 0;
   int          window_base = 0;
@@ -330,6 +332,7 @@ module acq_tb;
 
   always @(posedge core_clk) begin
     logic [23:0] value;
+    release_edges <= core_rst_n ? release_edges + 1 : 0;
     if (!core_rst_n) begin
       sample_mirror <= 0;
       sample_wait <= 0;
@@ -337,8 +340,9 @@ module acq_tb;
       sample_valid <= sample_during_reset && $realtime < release_ns - 2.0 * core_period;
       sample_data <= 24'($urandom);
     end else if (sample_holdoff > 0) begin
+      // a lone sample at rising edge release_pulse_edge after the release is driven one edge ahead
       sample_holdoff <= sample_holdoff - 1;
-      sample_valid <= 1'b0;
+      sample_valid <= release_edges + 2 == release_pulse_edge;
     end else if (sample_enable && sample_wait == 0) begin
       value = 24'($urandom);
       if (window_armed && sample_mirror >= window_first && sample_mirror < window_first + 512) begin

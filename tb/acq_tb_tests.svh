@@ -88,6 +88,10 @@
              reset_ends_refused, reset_ends_answered, reset_ends_latest_ns);
   endfunction
 
+  // first accesses around the end of the refusal window
+  int  release_refused = 0;
+  int  release_executed = 0;
+
   task automatic arm_window(longint first, int base);
     window_base = base;
     window_first = first;
@@ -637,6 +641,45 @@
       first_access_after_reset($sformatf("after a reset %0.1f ns into an ID read", offset));
     end
     report_reset_ends();
+
+    // samples are taken from the third core_clk edge after the release, and the first access has its
+    // setup phase end at the second, third or fourth apb_pclk edge, around the end of the refusal window
+    start_group("core release edges");
+    release_refused = 0;
+    release_executed = 0;
+    for (int lead = 1; lead <= 3; lead++) begin
+      for (int phase = 0; phase < 3; phase++) begin
+        for (int probe = 2; probe <= 4; probe++) begin
+          for (int pulse_edge = 3; pulse_edge >= 2; pulse_edge--) begin
+            int attempts;
+
+            // the reset lasts eight apb_pclk periods, so the release keeps the apb_pclk phase set here
+            @(posedge apb_pclk);
+            repeat (lead) @(posedge core_clk);
+            #((0.15 + 0.35 * phase) * core_period);
+            release_pulse_edge = pulse_edge;
+            reset_pulse(1'b1, 1'b0);
+
+            apb_cycles(probe - 2);
+            apb_transfer(1'b0, REG_ID, '0, data, refused, waits, aborted);
+            check(!aborted && (refused ? data === 32'h0 : data === ID_VALUE),
+                  $sformatf("ID read whose setup phase ends at apb_pclk edge %0d after the release: pslverr %0d, data %h",
+                            probe, refused, data));
+            if (refused) begin
+              release_refused++;
+            end else begin
+              release_executed++;
+            end
+            wait_core_ready(12, attempts);
+            release_pulse_edge = 0;
+            read_check(REG_SAMPLE_COUNT, pulse_edge == 3 ? 1 : 0,
+                       $sformatf("SAMPLE_COUNT after one sample at core_clk edge %0d after the release", pulse_edge));
+          end
+        end
+      end
+    end
+    check(release_refused > 0 && release_executed > 0, "the first accesses did not reach both sides of the refusal window");
+    $display("first accesses after the releases: %0d refused, %0d executed", release_refused, release_executed);
 
     start_group("pass after core resets");
     apb_write(REG_IRQ_ENABLE, 1);
