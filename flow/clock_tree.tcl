@@ -174,8 +174,12 @@ proc balance_tree {clock rounds parasitics} {
       }
     }
 
+    # Under global-route parasitics every insertion reroutes its nets with
+    # the congestion iterations at once, so the cells go in on placement
+    # estimates and the incremental route takes them together.
     set inserted 0
     if {$parasitics eq "-global_routing"} {
+      estimate_parasitics -placement
       global_route -start_incremental
     }
     delay_subtree $root
