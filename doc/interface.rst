@@ -136,16 +136,18 @@ arrived yet. ``BUSY`` is checked before ``REPORTS_PENDING``, and that before
 to the capture window included. Writes to read-only registers are ignored
 without an error while no pass runs, and give ``BUSY`` while one does.
 
-While either domain is in reset, or has not yet seen the release of either
-reset through its synchronizers, every access ends at once with
-``apb_pslverr``, reads 0, has no effect and does not write ``ERROR``. After
-``apb_presetn`` rises, an access whose setup phase ends at one of the next
-four ``apb_pclk`` edges is refused in this way, and after ``core_rst_n``
-rises, one whose setup phase ends up to the second ``apb_pclk`` edge after
-the second ``core_clk`` edge. Later accesses are executed. An access that
-waits when ``core_rst_n`` falls ends with ``apb_pslverr`` no later than the
-fourth ``apb_pclk`` edge after the fall, unless it completes with its own
-answer before that.
+While ``apb_presetn`` is low, from the third ``apb_pclk`` edge after
+``core_rst_n`` falls, and until the release of either reset has passed the
+synchronizers, every access ends at once with ``apb_pslverr``, reads 0, has
+no effect and does not write ``ERROR``. After ``apb_presetn`` rises, an
+access whose setup phase ends at one of the next four ``apb_pclk`` edges is
+refused in this way, and after ``core_rst_n`` rises, one whose setup phase
+ends up to the second ``apb_pclk`` edge after the second ``core_clk`` edge.
+Later accesses are executed. An access that waits when ``core_rst_n``
+falls, or whose setup phase ends at the first or second ``apb_pclk`` edge
+after the fall, ends with ``apb_pslverr`` no later than the fourth
+``apb_pclk`` edge after the fall, unless it completes with its own answer
+before that.
 
 Requests that meet
 ------------------
