@@ -170,9 +170,35 @@ revision, whose route differs there, has none of them. The cause of the
 congestion there and of the multiplier's spread (its 246 registers span
 x = 1,084 to 2,455 um) has not been examined yet.
 
+Post-route repair
+-----------------
+
+The post-route repair stage (``make fix``, ``flow/route_fix.tcl``) ran on
+``route-39``'s database at 14 threads (``fix-6``, 1,274 s). By the
+stage's own extraction:
+
+==================================  ======================  ======================
+Figure                              ``route-39``            ``fix-6``
+==================================  ======================  ======================
+setup at ss                         -1.691 ns (8)           -1.256 ns (6)
+hold at ss / ff                     +0.205 / -0.030 ns      +0.304 / +0.040 ns
+slew / capacitance pins over        358 / 19                116 / 2
+nets over the antenna ratio         157                     24
+router check markers                14                      164
+cells added                         --                      256 (210 diodes)
+nets routed again                   --                      449
+==================================  ======================  ======================
+
+Its incremental route ended its eight iterations at 208 markers, and 162
+of the 164 left after the turned-pin rewrite stand in two 100 um tiles:
+134 by grid3's south-west corner (x = 2,000 to 2,100 um, y = 400 to
+500 um), where 12 of the route's 14 stand, and 28 at the mouth of the
+report gap (x = 1,400 to 1,500 um, y = 1,100 to 1,200 um). The stage
+therefore stays outside the finish stage's input, and the finish stage
+and the command did not judge it.
+
 Not run
 -------
 
-The hand-off views of the new layout were not built. The post-route
-repair stage (``make fix``) stays outside the finish stage's input and
-was not part of ``make signoff``.
+The hand-off views of the new layout were not built. ``fix-6`` was
+judged only by the stage's own report.
