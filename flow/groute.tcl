@@ -275,6 +275,20 @@ repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_
 repair_timing -hold -hold_margin 0.05 -verbose
 
 reroute sizing
+
+# clock balance after the repairs
+# The repairs took the balanced tree from 0.368 to 0.723 ns at ss, with the
+# NCO's registers 0.4 ns earlier (groute-160), so the delay cell rounds run
+# once more on the final route. The later sinks then get a sizing pass for
+# setup and a hold repair, whose buffers stand on data paths.
+estimate_parasitics -global_routing
+lappend clock_lines "clock tree after the repairs" {*}[clock_tree_lines]
+balance_tree core_clk 3 -global_routing
+dict set overflow balance_end [route_overflow]
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+reroute rebalance
 check_antennas -report_file $report_dir/6_1_groute_antennas.rpt
 global_connect
 check_placement -verbose

@@ -76,9 +76,28 @@ foreach group [$block getGroups] {
   lappend fences [list $name $corners $members [odb::dbBlockage_create $block {*}$corners]]
 }
 
+# pocket below grid3
+# The rows east of grid3's west edge and below it, above and beside
+# replica_b, open to the rest of the core only through the 48 um gap
+# between the two SRAMs. The placer saw free rows there and put 1,204
+# cells in them, most of the spectral multiplier's, so 238 nets crossed
+# the gap on about 177 derated tracks. The global route overflowed there,
+# the detailed route left its shorts there, and the multiplier's nets went
+# round replica_b through the die's margin (route-39). The pocket is
+# blocked for this pass, and its read registers and pin buffers still
+# stand in it.
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_grid3[./]u_macro$} [$inst getName]]} {
+    set grid3_box [$inst getBBox]
+  }
+}
+set pocket [odb::dbBlockage_create $block [$grid3_box xMin] [$core yMin] [$core xMax] [$grid3_box yMin]]
+
 global_placement -timing_driven -routability_driven -density $density -keep_resize_below_overflow 0.2 \
   -routability_max_density 0.70
 restore_table_cells $table_masters
+odb::dbBlockage_destroy $pocket
 
 foreach saved $fences {
   lassign $saved name box members blockage
