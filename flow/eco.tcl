@@ -103,7 +103,37 @@ puts "eco: [dict size $diodes] antenna diodes placed"
 global_route -end_incremental -allow_congestion
 
 # detailed route, as in the base revision's route stage
-detailed_route -output_drc $report_dir/6_2_route_drc.rpt -verbose 1 -drc_report_iter_step 5 -droute_end_iter 16
+# On the routed database the router's pin access can stop on a pin of a
+# cell that the ECO left alone (DRT-1231 on u_regs.rate_reg[40]/RESET_B in
+# eco-6), before it changes any wire. That pin's net loses its wires,
+# keeps its guides and is routed again with the rest.
+set released {}
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $report_dir/6_2_route_drc.rpt -verbose 1 -drc_report_iter_step 5 -droute_end_iter 16
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin_name]
+      || [llength $released] >= 20} {
+    error $message
+  }
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 $slash-1]]
+  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name $slash+1 end]]}]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"
+      || [[$iterm getNet] getName] in $released} {
+    error "$message on $pin_name, whose net has no wire to release"
+  }
+  set net [$iterm getNet]
+  odb::dbWire_destroy [$net getWire]
+  lappend released [$net getName]
+  puts "eco: wires of [$net getName] released for the pin access of $pin_name"
+}
+puts "eco: [llength $released] nets released for pin access: [join $released]"
 write_db $build_dir/6_2_route_drt.odb
 write_def $build_dir/6_2_route_drt.def
 straighten_turned_pins $build_dir/6_2_route_drt.def
