@@ -418,8 +418,8 @@ change:
        tree is 0.394 ns at ss and 0.226 ns at ff (run ``cts-69``), and
        routed 1.383 ns at ss, 1.029 ns at tt and 0.815 ns at ff, where
        replica_b's read registers are clocked latest (run ``route-23``).
-     - ``scripts/clock_skew.tcl`` on the routed database; open (see
-       ``signoff/pending``)
+     - ``scripts/clock_skew.tcl`` on the routed database; closed with
+       F-6 (0.408 ns at ss, run ``route-40``)
    * - F-5
      - Workarounds of the overflowing route stood in the flow: the detailed
        route stopped after one iteration, and the groute stage removed
@@ -451,14 +451,14 @@ change:
        again on its own route, which took the skew there from 0.907 to
        0.370 ns at ss (run ``groute-141``). Routed, it is 0.578, 0.352 and
        0.257 ns at ss, tt and ff, and the port-register skew passes the
-       command (run ``route-37``). On the RTL of commit 126c14e the
-       stage's repairs take the balanced 0.368 ns to 0.723 ns at ss
-       (run ``groute-160``), and routed the skew is 0.752, 0.436 and
-       0.323 ns (run ``route-39``), over the limit at ss. A balancing
-       round after the repairs is still missing.
-     - ``flow/cts.tcl``, ``flow/clock_tree.tcl``; runs ``cts-75``,
-       ``groute-141``, ``route-37``, ``route-39``;
-       ``scripts/clock_skew.tcl``; open at ss
+       command (run ``route-37``). The stage's repairs take the
+       balanced tree from 0.368 to 0.683 ns at ss, so the delay cell
+       rounds run once more after them (run ``groute-161``), and routed
+       the skew is 0.408, 0.243 and 0.171 ns at ss, tt and ff (run
+       ``route-40``).
+     - ``flow/cts.tcl``, ``flow/clock_tree.tcl``, ``flow/groute.tcl``;
+       runs ``cts-75``, ``groute-161``, ``route-40``;
+       ``scripts/clock_skew.tcl``; closed
    * - F-7
      - Timing was repaired only at the tree stage, on placement
        estimates, so setup at ss fell from +0.037 ns after the tree to
@@ -472,11 +472,11 @@ change:
        -2.571 ns on the path from bank1's port 1 read registers into the
        FFT multiplier (run ``route-37``), which calls for a pipeline
        register. With the operand registers of commit cd5182a and the
-       bridge of commit 126c14e, setup at ss is -1.973 ns on 16 endpoints
-       routed, inside the spectral multiplier's rotation, and hold misses
-       at ff by 0.057 ns on 2 (run ``route-39``).
-     - runs ``groute-141``, ``groute-142``, ``route-37``, ``groute-160``,
-       ``route-39``; open
+       pocket below grid3 kept empty, hold meets at every corner and
+       setup at ss misses by 1.889 ns on 33 endpoints routed, around
+       grid2 at the mouth of the report gap (run ``route-40``).
+     - runs ``groute-141``, ``groute-142``, ``route-37``, ``groute-161``,
+       ``route-40``; open
    * - F-8
      - 2,971 slew and 142 capacitance pins were over at ss, and an SRAM
        output drove 580 fF. The read registers stood where global
@@ -490,7 +490,7 @@ change:
        copy with one register moved 200 um.
      - run ``place-99`` (34.0 um at most); ``scripts/check_floorplan.tcl``;
        564 slew and 13 capacitance pins over at ss routed (run
-       ``route-37``), 460 and 19 (run ``route-39``), open
+       ``route-37``), 527 and 11 (run ``route-40``), open
    * - F-9
      - 192 nets were over the antenna ratio. The repair after the global
        route could not legalize its diodes at the SRAMs' far pins, and the
@@ -502,7 +502,7 @@ change:
        buffer instead of a pile of diodes, the fences are lifted for the
        repair, and no diode is removed. The repair after the global route
        leaves 13 nets (run ``groute-141``), and the routed layout 110
-       (run ``route-37``) and 157 (run ``route-39``), since no repair
+       (run ``route-37``) and 120 (run ``route-40``), since no repair
        follows the detailed route yet.
      - ``flow/groute.tcl``; the command's antenna check; open
    * - F-10
@@ -514,7 +514,7 @@ change:
        and the stage stops on a cut of the other net nearby. No via4 pair
        stands closer than 0.8 um in the new grid.
      - ``flow/pdn.tcl``; the command's DRC, no via4 marker (runs
-       ``route-37`` to ``route-39``)
+       ``route-37`` to ``route-40``)
    * - F-11
      - The detailed router ends with 45 violations at the turned SRAMs'
        pins, which the route stage rewrites, and the router's checker

@@ -413,7 +413,13 @@ Placement
    congestion estimate, and with the density that its routability loop may
    reach held to 0.70. The cells of the two fences are placed first in a
    pass without the loop and held, and their fences become placement
-   blockages while the rest is placed (see below). The placer keeps the
+   blockages while the rest is placed (see below). The rows east of
+   grid3's west edge and below it are blocked in that pass too: they open
+   to the core only through the 48 um gap between replica_b and grid3,
+   and the cells that the placer put there sent 238 nets through that gap
+   and round replica_b through the die's margin (run ``route-39``). Its
+   read registers and SRAM input buffers are placed later and stand in
+   it. The placer keeps the
    buffers and sizes of its own timing repair's last pass, at an overflow
    of 0.19 (2,671 buffers), and spreads them with the rest; dropped, the
    same buffers came back in the electrical repair after placement and
@@ -619,6 +625,9 @@ each step followed by legalization and an incremental route:
    diodes can lift, then the antenna repair (see `Antennas`_).
 4. A last pass that sizes and swaps cells only, which leaves every wire
    and so the diodes' work in place, and hold repair once more.
+5. The clock balancing rounds once more, since the repairs take the
+   balanced tree from 0.368 to 0.683 ns at ss (run ``groute-161``), then
+   a sizing pass for setup and hold repair.
 
 Before the route, every SRAM input whose driver stands more than 50 um
 away gets a ``buf_4`` at the pin. The stage report gives setup and hold
