@@ -193,9 +193,34 @@ placer's resizes, so part of the timing-driven gain is repair. The next
 step is that re-placement of the north channel after the placement
 stage's repair, judged through the flow.
 
+Post-route repair
+-----------------
+
+The post-route repair stage ran on ``route-40``'s database at 14 threads
+after the sign-off runs (``fix-7``, 1,350 s), outside the flow. By the
+stage's own extraction:
+
+==================================  ======================  ======================
+Figure                              ``route-40``            ``fix-7``
+==================================  ======================  ======================
+setup at ss                         -0.525 ns (2)           +0.277 ns
+hold at ss / ff                     +0.186 / +0.025 ns      +0.196 / -0.019 ns (3)
+slew / capacitance pins over        460 / 11                152 / 2
+nets over the antenna ratio         120                     20
+router check markers                0                       51
+cells added                         --                      181 (157 diodes)
+nets routed again                   --                      348
+==================================  ======================  ======================
+
+Its incremental route ended at 104 markers, and 43 of the 51 left after
+the turned-pin rewrite stand at the report gap's mouth (x = 1,400 to
+1,600 um, y = 1,100 to 1,300 um), so the stage stays outside the finish
+stage's input until that spot is cleared. The stage's extraction reads
+``route-40``'s setup at -0.525 ns where the command reads -1.889 ns;
+the difference was not examined.
+
 Not run
 -------
 
-The hand-off views of this layout were not built. The post-route repair
-stage was started on ``route-40`` and stopped in its incremental route to free
-the cores for the ECO revision, so it has no result here.
+The hand-off views of this layout were not built, and the command did
+not judge ``fix-7``.
